@@ -102,12 +102,14 @@ for {set i 7} {$i >= 6} {incr i -1} {
 set north_bottom [lindex $box 1]
 
 # Lane buffers in pairs across one pin channel in the west leg, between the stacked and the northern
-# HARQ macros, from the notch westward: even lanes below the channel, pins north, odd lanes above it
+# HARQ macros, westward from a gap at the notch: even lanes below the channel, pins north, odd lanes
+# above it. The channel lies above the notch's edge, so without the gap its east end would be shut
+# and every net into it would go round by the west end.
 set lanes [macros_of lane]
 lassign [size_of [lindex $lanes 0]] lane_width lane_height
 set group_height [expr {2 * $lane_height + $lane_pin_channel}]
 set lower_y [expr {($stack_top + $north_bottom - $group_height) / 2}]
-set x [expr {$notch_x - $core_margin_x}]
+set x [expr {$notch_x - $lane_east_gap}]
 for {set index 0} {$index < [llength $lanes]} {incr index 2} {
     set lower [put [lindex $lanes $index] [expr {$x - $lane_width}] $lower_y MX]
     if {$index + 1 < [llength $lanes]} {
