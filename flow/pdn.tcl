@@ -19,12 +19,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Metal5 straps lie between the rails, a row apart in a pair, and reach them only through the
 # TopMetal1 straps. On a rail they would take a via array along their whole length, which leaves
-# Metal2 to Metal4 no way across for signals.
+# Metal2 to Metal4 no way across for signals. The pattern starts 7.5 rows up, so that no pair ends
+# within a row of the notch's edge. A pair there took TopMetal1 via pads to 0.69 um from the edge,
+# under TopMetal1's spacing to what the neighbour may draw along it.
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
-    -spacing [expr {$row_height - $metal5_width}] -offset [expr {1.5 * $row_height}]
+    -spacing [expr {$row_height - $metal5_width}] -offset [expr {7.5 * $row_height}]
 # TopMetal1 pairs are centred on multiples of the pitch, counted from the die's corner (offsets
 # count to the first strap's centre).
 set topmetal1_half [expr {($topmetal1_width + $topmetal1_spacing) / 2}]
