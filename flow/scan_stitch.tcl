@@ -69,8 +69,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set input_net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $input connect $input_net
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer\[$chain\]"]
-    set buffered [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm X] connect $buffered
     set box [$head getBBox]
