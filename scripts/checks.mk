@@ -134,3 +134,34 @@ mbist-netlist-case: $(LIBERTY_CELLS)
 	$(call expect_failure,stuck_sram_il,mbist-netlist CHECK_DIR=$(CASE_DIR)/stuck_sram_il \
 	    IL_MODEL=tests/cases/stuck_sram_il.sv \
 	    'MBIST_PLUSARGS=+stuck_macro=u_il_buf.g_bank[1].u_sram_il +stuck_bit=37',FAIL mbist: fail 1$(comma) failing macros 0x0200$$)
+
+# IR MAP
+# Drawn from the per-pin voltages of the last full sign-off run, at the typical corner's 1.2 V. Static
+# drop is linear in current, so 1.25 times the virus power gives 1.25 times each pin's drop, which
+# must stay within the 2% target.
+IR_DIR ?= build/signoff/hsdsch_enc/ir
+IR_MAP_DIR ?= build/checks/ir
+IR_MAP_ARGS = --supply 1.2 --scale 1.25 --limit 2.0 --die $(DIE_SIZE) --bin 10
+
+DIE_SIZE = $(shell sed -n 's/^set die_\(width\|height\) \([0-9.]*\).*/\2/p' flow/settings/floorplan.tcl)
+
+.PHONY: ir-map ir-map-case
+
+ir-map:
+	@mkdir -p $(IR_MAP_DIR)
+	python3 scripts/ir_map.py --power VDD $(IR_DIR)/VDD.voltage.csv --ground VSS $(IR_DIR)/VSS.voltage.csv \
+	    $(IR_MAP_ARGS) --png $(IR_MAP_DIR)/ir_map.png --report $(IR_MAP_DIR)/ir_map.txt
+
+# The first case cuts one line short. The second lowers VDD by 30 mV over the southeast corner, as a
+# missing strap would, which is 37.5 mV at 1.25 times the power.
+ir-map-case: CASE_DIR = $(IR_MAP_DIR)/cases
+ir-map-case:
+	@mkdir -p $(IR_MAP_DIR)/cases/cut_line $(IR_MAP_DIR)/cases/sagging_corner
+	awk 'NR == 1000 { print "cut"; next } 1' $(IR_DIR)/VDD.voltage.csv \
+	    > $(IR_MAP_DIR)/cases/cut_line/VDD.voltage.csv
+	cp $(IR_DIR)/VSS.voltage.csv $(IR_MAP_DIR)/cases/cut_line/
+	awk -F, -v OFS=, 'NR > 1 && $$4 > 4000 && $$5 < 1000 { $$6 = sprintf("%.6f", $$6 - 0.03) } 1' \
+	    $(IR_DIR)/VDD.voltage.csv > $(IR_MAP_DIR)/cases/sagging_corner/VDD.voltage.csv
+	cp $(IR_DIR)/VSS.voltage.csv $(IR_MAP_DIR)/cases/sagging_corner/
+	$(call expect_failure,cut_line,ir-map IR_DIR=$(IR_MAP_DIR)/cases/cut_line IR_MAP_DIR=$(IR_MAP_DIR)/cases/cut_line,FAIL ir-map: $(IR_MAP_DIR)/cases/cut_line/VDD.voltage.csv:1000: 1 fields)
+	$(call expect_failure,sagging_corner,ir-map IR_DIR=$(IR_MAP_DIR)/cases/sagging_corner IR_MAP_DIR=$(IR_MAP_DIR)/cases/sagging_corner,FAIL VDD:)
