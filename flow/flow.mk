@@ -81,9 +81,12 @@ equiv-case: $(FLOW_BUILD)/place.def
 # FLOORPLAN AND SCAN CHECK
 # The check holds the placed layout to the plan's floorplan and scan targets. Its cases turn one
 # macro and open one scan chain, and pass only if the check then fails on that item.
-check-floorplan: $(FLOW_BUILD)/place.def
-	DEF=$(FLOW_BUILD)/place.def openroad -exit -no_splash scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL)|^floorplan check' $(FLOW_BUILD)/check_floorplan.log; exit $$status
+# CHECK_DEF names another layout, such as the final one.
+CHECK_DEF ?= $(FLOW_BUILD)/place.def
+
+check-floorplan: $(CHECK_DEF)
+	DEF=$(CHECK_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl > $(basename $(CHECK_DEF))_check.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)|^floorplan check' $(basename $(CHECK_DEF))_check.log; exit $$status
 
 check-floorplan-case: $(FLOW_BUILD)/place.def
 	@for case in turned_macro:orientation open_chain:chains; do \

@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && ![$master isFiller]} {
         set cell_area [expr {$cell_area + $area}]
         lappend cells $inst
     }
