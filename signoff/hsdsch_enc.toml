@@ -2,10 +2,14 @@ include = "signoff/hsdsch_enc.limits.toml"
 design = "design.json"
 patience = 3
 
+# a copy of the routed files can be judged while the flow writes the next ones (-D final=FOLDER)
+[vars]
+final = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/hsdsch_enc.v"
-def = "build/flow/final/hsdsch_enc.def"
-gds = "build/flow/final/hsdsch_enc.gds"
+def = "$final/hsdsch_enc.def"
+gds = "$final/hsdsch_enc.gds"
 
 # MODES
 [[mode]]
