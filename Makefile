@@ -49,7 +49,7 @@ ci: model mutants ci-flow equiv equiv-case early check-floorplan check-floorplan
 signoff: gds
 	status=0; signoff run $(CONFIG) -j $(CORES) || status=1; \
 	$(MAKE) netlist-checks netlist-check-cases CHECK_NETLIST=$(FLOW_BUILD)/final/hsdsch_enc.v || status=1; \
-	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_BUILD)/final/hsdsch_enc.def || status=1; \
+	$(MAKE) check-floorplan check-floorplan-wire-case CHECK_DEF=$(FLOW_BUILD)/final/hsdsch_enc.def || status=1; \
 	$(MAKE) ir-map ir-map-case || status=1; \
 	exit $$status
 

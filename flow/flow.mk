@@ -12,7 +12,8 @@ LAYOUT_COMMON := flow/open.tcl flow/settings/design.tcl
 
 export FLOW_BUILD SDC NETLIST
 
-.PHONY: synth floorplan pdn place ci-flow equiv equiv-case picture check-floorplan check-floorplan-case flow-force
+.PHONY: synth floorplan pdn place ci-flow equiv equiv-case picture check-floorplan check-floorplan-case \
+    check-floorplan-wire-case flow-force
 
 # $(call stamp,FILE,INPUTS): FILE holds the checksum of the inputs' content, and is rewritten only when
 # that changes, so that make's dates follow content.
@@ -98,6 +99,15 @@ check-floorplan-case: $(FLOW_BUILD)/place.def
 	    test $$status -ne 0 || { echo "the check passed $$name"; exit 1; }; \
 	    echo "floorplan check case $$name: fails on $$item, as it must"; \
 	done
+
+# The case adds a wire in the notch to a routed layout, which only a routed layout can show.
+check-floorplan-wire-case: $(CHECK_DEF)
+	python3 tests/cases/wire_in_notch.py $(CHECK_DEF) $(basename $(CHECK_DEF))_wire_in_notch.def
+	DEF=$(basename $(CHECK_DEF))_wire_in_notch.def openroad -exit -no_splash scripts/check_floorplan.tcl \
+	    > $(basename $(CHECK_DEF))_wire_in_notch.log 2>&1; \
+	status=$$?; grep -E "^FAIL notch" $(basename $(CHECK_DEF))_wire_in_notch.log || { echo "the check missed wire_in_notch"; exit 1; }; \
+	test $$status -ne 0 || { echo "the check passed wire_in_notch"; exit 1; }; \
+	echo "floorplan check case wire_in_notch: fails on notch, as it must"
 
 # PICTURE
 # The placed layout, 800 pixels wide, for the README

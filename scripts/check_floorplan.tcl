@@ -83,17 +83,22 @@ foreach row [$block getRows] {
 foreach inst [$block getInsts] {
     if {[overlaps [microns [$inst getBBox]] $notch]} { lappend inside "instance [$inst getName]" }
 }
+set decoder [odb::dbWireDecoder]
+set end_decode 12              ;# the decoder's last opcode; 4 and 5 carry a point
 foreach net [$block getNets] {
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {[overlaps [microns $box] $notch]} { lappend inside "grid of [$net getName]" }
         }
     }
+    # Points of a routed wire, path ends and vias alike; any wire into the notch has one inside it,
+    # since the notch reaches the die's east and north edges.
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set shapes [$wire getShapes]
-        foreach shape $shapes {
-            if {[overlaps [microns $shape] $notch]} { lappend inside "wire of [$net getName]" }
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $end_decode} {
+        if {$opcode in {4 5} && [overlaps [lmap value [concat [$decoder getPoint] [$decoder getPoint]] { expr {$value / double($dbu)} }] $notch]} {
+            lappend inside "wire of [$net getName]"
         }
     }
 }
@@ -274,12 +279,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend lengths $length
 }
 
-# Registers out of the chains must be clocked by tck itself or be named as a synchronizer's first stage.
+# Registers out of the chains must be clocked by tck, through its tree, or be named as a
+# synchronizer's first stage.
 set tck_nets [list [[$block findBTerm tck] getNet]]
-foreach term [[lindex $tck_nets 0] getITerms] {
-    if {[$term isInputSignal] && [is_repeater [$term getInst]]} {
-        foreach output [[$term getInst] getITerms] {
-            if {[$output isOutputSignal]} { lappend tck_nets [$output getNet] }
+for {set index 0} {$index < [llength $tck_nets]} {incr index} {
+    foreach term [[lindex $tck_nets $index] getITerms] {
+        if {[$term isInputSignal] && [is_repeater [$term getInst]]} {
+            foreach output [[$term getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ni $tck_nets} { lappend tck_nets [$output getNet] }
+            }
         }
     }
 }
@@ -348,9 +356,9 @@ foreach net [$block getNets] {
     } else {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            set layer [[$shape getTechLayer] getName]
+        $decoder begin $wire
+        while {[$decoder next] != $end_decode} {
+            set layer [[$decoder getLayer] getName]
             if {[above $layer $signal_top]} { lappend high "[$net getName] on $layer" }
         }
     }
