@@ -84,11 +84,11 @@ workload = "test=virus"
 from_ns = "virus_window_start_ns"
 to_ns = "virus_window_end_ns"
 # the chip's six TopMetal2 taps per rail land on these TopMetal1 straps: W/6, W/2 and 5W/6 over the
-# south edge, and H/6, H/2 and 5H/6 on the west leg's centre line, of the 4,967.04 x 3,311.28 um outline
-sources.VDD = [["TopMetal1", 822.84, 30.0], ["TopMetal1", 2478.52, 30.0], ["TopMetal1", 4134.2, 30.0],
-               ["TopMetal1", 1236.76, 551.88], ["TopMetal1", 1236.76, 1655.64], ["TopMetal1", 1236.76, 2759.4]]
-sources.VSS = [["TopMetal1", 832.84, 30.0], ["TopMetal1", 2488.52, 30.0], ["TopMetal1", 4144.2, 30.0],
-               ["TopMetal1", 1246.76, 551.88], ["TopMetal1", 1246.76, 1655.64], ["TopMetal1", 1246.76, 2759.4]]
+# south edge, and H/6, H/2 and 5H/6 on the west leg's centre line, of the 5,000.64 x 3,333.96 um outline
+sources.VDD = [["TopMetal1", 828.44, 30.0], ["TopMetal1", 2495.32, 30.0], ["TopMetal1", 4162.2, 30.0],
+               ["TopMetal1", 1245.16, 555.66], ["TopMetal1", 1245.16, 1666.98], ["TopMetal1", 1245.16, 2778.3]]
+sources.VSS = [["TopMetal1", 838.44, 30.0], ["TopMetal1", 2505.32, 30.0], ["TopMetal1", 4172.2, 30.0],
+               ["TopMetal1", 1255.16, 555.66], ["TopMetal1", 1255.16, 1666.98], ["TopMetal1", 1255.16, 2778.3]]
 
 # STRUCTURE
 [[allow]]

@@ -1,9 +1,9 @@
 # OUTLINE
-# Bounding box of the L at 3:2, sized so that the placed cells, scan flops included, and the macros
+# Bounding box of the L at 3:2, sized so that the routed cells of the first full pass and the macros
 # fill 52% of the L. The notch is the quarter east of half the width and above half the height. W/2
 # falls on the site grid and H/2 on a row boundary.
-set die_width 4967.04
-set die_height 3311.28
+set die_width 5000.64
+set die_height 3333.96
 set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$die_height / 2}]
 set core_margin_x 10.08         ;# whole sites and tracks, so that pins sit on the routing grid
