@@ -20,18 +20,55 @@ foreach inst $flops {
     set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
     if {[lsearch -exact [lmap clock $clocks { get_name $clock }] clk_core] >= 0} { lappend core_flops $inst }
 }
+# A chain's last flop also drives scan_out outside the shift mode, so it must not launch a crossing
+# (the TAP handshake's acknowledge ended chain 7 once): no register that it reaches may run on tck,
+# the one clock that is asynchronous to clk_core.
+proc launches_crossing {inst} {
+    set nets [list [[$inst findITerm Q] getNet]]
+    set seen {}
+    for {set level 0} {$level < 12 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+            dict set seen [$net getId] 1
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set cell [$term getInst]
+                set clock_pin [$cell findITerm CLK]
+                if {$clock_pin ne "NULL"} {
+                    foreach clock [get_property [get_pins "[$cell getName]/CLK"] clocks] {
+                        if {[get_name $clock] eq "tck"} { return 1 }
+                    }
+                } elseif {![[$cell getMaster] isBlock]} {
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal]} { lappend next [$output getNet] }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
 set ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
         lassign [centre [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]] port_x port_y
-        set nearest ""
+        set by_distance {}
         foreach inst $core_flops {
             lassign [centre [$inst getBBox]] x y
-            set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-            if {$nearest eq "" || $distance < $best} {
-                set nearest $inst
-                set best $distance
+            lappend by_distance [list [expr {abs($x - $port_x) + abs($y - $port_y)}] $inst]
+        }
+        set nearest ""
+        foreach entry [lsort -real -index 0 $by_distance] {
+            set inst [lindex $entry 1]
+            if {[string match "scan_out*" $port] && [launches_crossing $inst]} {
+                puts "scan chain $chain: [$inst getName] launches a crossing and does not end the chain"
+                continue
             }
+            set nearest $inst
+            break
         }
         dict lappend ends $chain $nearest
         set flops [lsearch -all -inline -not -exact $flops $nearest]
