@@ -59,3 +59,23 @@ ns. Cells are counted as placed instances without macros, fill and taps.
      - 4
      - 92,198
      - First routed layout
+   * - 39e53c0
+     - full sign-off
+     - +0.940
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 4
+     - 90,604
+     - Full sign-off run
+   * - f77d51c
+     - full sign-off, SIGNOFF PASS
+     - +0.911
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 4
+     - 91,082
+     - Full sign-off run
