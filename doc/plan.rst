@@ -410,43 +410,76 @@ Outline
 The outline is an L. Its bounding box is W x H at about 3:2, and the spreader takes the northeast
 quarter, so the south leg is W wide and H/2 high and the west leg W/2 wide and H high. The L's area
 is 3WH/4. The outline follows from the area at 52% utilization (cells and macros over the L's
-area). The plan's first estimate of the cells gave 4,720 x 3,150 um. The trial placement (commit
-af825d1, scan flops in, before the clock trees) has more cells, and sets the trial outline:
+area). The plan's first estimate of the cells gave 4,720 x 3,150 um, and the trial placement
+(commit af825d1, scan flops in, before the clock trees) set the trial outline. The first full pass
+fixes it from the routed cell area of its second routing (commit 04f777e), which holds the clock
+trees, the repair and hold buffers and the antenna diodes, and no fill:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 20 20 20
 
    * - Item
      - First estimate (mm2)
      - Trial placement (mm2)
+     - First full pass (mm2)
    * - Eight HARQ macros
+     - 3.933
      - 3.933
      - 3.933
    * - Two interleaver buffers
      - 0.300
      - 0.300
+     - 0.300
    * - Four lane buffers
+     - 0.603
      - 0.603
      - 0.603
    * - Standard cells
      - 0.95
      - 1.564
+     - 1.674
    * - Total
      - 5.79
      - 6.400
+     - 6.510
    * - L at 52%
      - 11.13
      - 12.31
+     - 12.52
    * - Bounding box, 3WH/4 = L and W = 1.5H
      - 4,720 x 3,150 um
      - 4,961 x 3,308 um
+     - 5,004 x 3,336 um
 
-The trial outline rounds W to whole sites (0.96 um) and H to whole rows (7.56 um), so that W/2 and
-H/2 fall on the grids: 4,967.04 x 3,311.28 um. The south leg is 4,967.04 x 1,655.64 um, the west
-leg 2,483.52 x 3,311.28 um, and the L's area 12.335 mm2, which gives 51.9%.
+W is rounded to whole sites (0.96 um) and H to whole rows (7.56 um), so that W/2 and H/2 fall on the
+grids. The outline at RTL freeze is:
 
-The outline is fixed at RTL freeze from the cell area of the first full pass.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Trial outline
+     - Outline at freeze
+   * - Bounding box
+     - 4,967.04 x 3,311.28 um
+     - 5,000.64 x 3,333.96 um
+   * - South leg
+     - 4,967.04 x 1,655.64 um
+     - 5,000.64 x 1,666.98 um
+   * - West leg
+     - 2,483.52 x 3,311.28 um
+     - 2,500.32 x 3,333.96 um
+   * - L's area
+     - 12.335 mm2
+     - 12.504 mm2
+   * - Utilization of the first full pass's area
+     - 52.8%
+     - 52.1%
+
+The outline at freeze is ready to be fixed as a target. The layout on it is measured in the run
+record "Full sign-off run".
 
 Macros
 ------
@@ -472,7 +505,8 @@ the inner corner, where ``rm2`` and the bank mux sit.
      - along the north edge of the west leg
      - pins south
    * - Lane buffers
-     - a 2 x 2 group in the west leg, pins facing a shared channel
+     - a 2 x 2 group in the west leg, pins facing a shared channel, ending 150 um west of the
+       notch so that the channel is open at both ends
      - pins north or south
    * - Interleaver buffers
      - side by side under the inner north-facing edge, east of the egress pins
@@ -524,7 +558,8 @@ Test
   shift mode. The registers clocked by tck (the TAP) and the synchronizers' first stages stay out of
   the chains. At commit af825d1 the chains hold 15,621 flops, 1,952 or 1,953 each, and each starts
   and ends at the clk_core flop nearest its ports, so the functional bound on the tck crossing
-  holds for the chain ends too.
+  holds for the chain ends too. A chain never ends on a flop whose fan-out reaches a register on
+  tck, because scan_out would then be a second load of a crossing's source.
 - The TAP and scan ports have a budget of 10 ns outside the block on tck, in and out. ``tdo``
   changes on the falling edge, which leaves 10 ns inside the block. In the shift mode every port is
   timed on tck with the same budget.
@@ -535,3 +570,12 @@ Test
 - The testbench runs short MBIST passes on a few macros (a lane buffer from the TAP, a HARQ macro
   with a lane buffer from the registers). The full run over all 14 macros on the netlist is a
   check of its own (``make mbist-netlist``).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 6f8b351, the RTL of the first full pass. That pass ran the full
+sign-off on the routed layout in every mode and corner, and none of its findings called for an RTL
+change. Its failures were in the flow and the sign-off configuration (scan chain ends, instance
+names, the pending list). From here on an RTL change needs a reason from a report, a review or a
+failing test, which its commit names. The outline was derived from the same pass (see Outline).
