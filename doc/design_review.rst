@@ -81,21 +81,24 @@ af825d1 or later.
      - medium
      - A per-macro power adder of 3.07 mW in the IR analysis, derived from the macros' Liberty
      - sign-off power and IR on the virus run, with the bench's HARQ access counts
-     - open: sign-off power and IR not run yet; the bench prints the HARQ access counts
+     - closed: 105.6 mW with the adders, drop 1.08% on VDD and 1.04% on VSS against 1.6% (run record
+       "Full sign-off run")
    * - DR-10
      - HARQ 4, turned to face east at the south-west corner, faces HARQ 0 across 73 um with about 280
        nets and a 165-flop register bank
      - medium
      - The south row starts at about x = 1,000
      - floorplan check (pin-edge clearance), global-route congestion of the first placement
-     - closed for placement: floorplan check and route estimate without overflow (run record "Trial placement"); routed congestion open
+     - closed: floorplan check on the final layout, routing with 0 violations (run record "Full
+       sign-off run")
    * - DR-11
      - HARQ 4 and 5, turned, have horizontal Metal4 supply stripes parallel to the Metal5 straps and
        get no via
      - medium
      - TopMetal1 straps connect to Metal4 through stacked vias on the turned macros
      - unconnected-supply check of the placed design, sign-off grid and macro checks
-     - open: the placed design's supply check passes; sign-off's grid and macro checks not run yet
+     - closed: sign-off's grid check (0 pins cut off) and LVS at the macros' edges pass (run record
+       "Full sign-off run")
    * - DR-12
      - One set of interleaver constants per TB is overwritten while the lanes still encode the
        previous TB
@@ -126,7 +129,8 @@ af825d1 or later.
      - Power is taken only over the window in which all units are active, with the egress aligned to
        it by ``sym_ready``, and the bench checks the overlap
      - bench ``virus`` (window figures), sign-off power window
-     - open: the bench prints the window and checks the overlap; sign-off power not run yet
+     - closed: sign-off power counts 154,144 to 201,561 ns of the virus run (run record "Full sign-off
+       run")
    * - DR-16
      - With ``rst_core_n`` low and ``rst_cfg_n`` high, a write of the MBIST start bit is accepted and
        answered, but the MBIST controller in reset misses the pulse
