@@ -173,6 +173,14 @@ the west leg's taps. The grid needs no fix at this power.
    :width: 640
    :alt: IR drop maps of VDD and VSS at 1.25 times the virus power
 
+Rebuild from a clean checkout
+=============================
+
+``make signoff`` in a clean clone of commit 0c542bc, with an empty HOME, rebuilt every stage and
+wrote a routed DEF and netlist identical to those of the run above (same SHA-256). Its sign-off run
+ended ``SIGNOFF PASS`` with ``record`` passing 22 of 22 figures against ``runs/signoff.csv``, every
+own check passed and failed its cases as above, and make returned 0. It took about 1 h 28 min.
+
 Open
 ====
 
