@@ -146,11 +146,112 @@ macros farthest from the clock root at the west edge. Their gates gained 0.71, 0
 against 0.87 to 1.24 ns at the lane buffers and most HARQ banks (flow log of the clock-tree stage).
 
 The largest class is now register to register, and the routed round added almost all of it. Moving
-HARQ bank 7's chain off the full net changed the tree above lane 1: before the routed round, hold at
-the fast corner read -0.274 ns (TNS -48.9 ns), mostly on 176 paths from ``u_turbo_setup`` into
-lane 1, where the trial before had read +0.008 ns. The round padded those ends one cell each. We
-did not trace which branch moved, and a tree whose arrivals depend so much on one added load is
-a weakness that stays open.
+HARQ bank 7's chain off the full net changed the route of the tree above lane 1: before the routed
+round, hold at the fast corner read -0.274 ns (TNS -48.9 ns), mostly on 176 paths from
+``u_turbo_setup`` into lane 1, where the trial before had read +0.008 ns. The round padded those
+ends one cell each. The next section traces the branch that moved.
+
+Lane 1's clock after routing
+----------------------------
+
+The trial before (commit d7c213a) and the release layout (commit 69c3c12) have the same clock tree
+apart from HARQ bank 7's chain. The tree builder reported the same outcome in both (4,274 buffers on
+clk_core, latency 2,844.6 to 3,019.5 ps, skew 174.9 ps), and every tree buffer has the same cell and
+loads. Five of them were legalized up to 10.5 um from their place in the other build. The repair on
+global routes resized no tree buffer and moved none by more than 3.3 um. The chain joined
+``clknet_3_0_0__000903_`` as its ninth load in the trial before, with three repeaters, and
+``clknet_2_0_0__000903_`` as its fourth in the release layout, with five. On placement estimates
+both trees reach lane 1's clock gate at 1.098 and 1.097 ns at the fast corner, and the paths from
+``u_turbo_setup`` into lane 1 keep +0.114 ns of hold or more.
+
+The two builds part at the global route of one tree net, ``clknet_6_2__f__000903_``. Its driver is
+placed in the row gap between lane buffers 0 and 1, and its four loads lie south and north of the
+lane buffers, so the net has to cross them. Between their ends the only way north is the 40 um
+channel between the two columns of lane buffers (x 1,624 to 1,665 um), where clock nets have Metal4
+alone, since they are routed on Metal3 to Metal5. The global routes through the channel were:
+
+====================================  ======================  ======================
+Clock net                             Trial before            Release layout
+====================================  ======================  ======================
+``clknet_6_2__f__000903_``            y 1,897 to 2,420 um     y 2,189 to 2,225 um
+HARQ bank 7 access tree               y 1,897 to 2,420 um     y 1,897 to 2,420 um
+lane 3 tree                           y 1,897 to 2,124 um     none
+lane 0 and lane 2 trees               none                    y 1,897 to 2,124 um
+bank 7's chain                        none                    y 2,196 to 2,420 um
+====================================  ======================  ======================
+
+In the release layout the chain joins the tree at x 935 um, west of the lane buffers, and its
+repeaters lie on a straight line to bank 7's gate north-east of them, so it crosses the lane buffers
+and takes the channel's upper half. The lower half went to branches of the trees of lanes 0 and 2,
+and ``clknet_6_2__f__000903_`` runs round the east end of lane buffers 0 and 1 instead: 3,671 um of
+wire against 1,634 um, 0.455 pF against 0.239 pF, and a slew of 0.459 ns against 0.097 ns at the
+next buffer. Below it lie 2,960 clock pins, among them the registers of lane 1's turbo lane behind
+its clock gate, which ``u_turbo_setup`` feeds, the access and capture registers of HARQ banks 6 and
+7, and parts of the ingress, the TTI control and the first rate-matching stages of lanes 0 and 1.
+
+Stage by stage on the capture side of the worst path, ``u_turbo_setup.factor[1]`` to
+``g_lane[1].u_turbo_lane.queued_params[25]``, at the fast corner (late arrivals, in ns):
+
+===================================================  ============  ==============  ======
+Stage                                                Trial before  Release layout  Change
+===================================================  ============  ==============  ======
+arrival at ``clkbuf_3_0_0__000903_``                 0.450         0.452           +0.002
+``clkbuf_3_0_0__000903_``, 9 and 8 loads             0.140         0.143           +0.003
+``clkbuf_4_1_0__000903_``                            0.140         0.154           +0.014
+``clkbuf_5_2_0__000903_``                            0.091         0.098           +0.007
+``clkbuf_6_2__f__000903_``, 1,634 and 3,671 um       0.103         0.295           +0.192
+``clkbuf_leaf_1__000903_``                           0.083         0.145           +0.062
+arrival at lane 1's clock gate                       1.007         1.287           +0.280
+gate to the register                                 0.525         0.525           0
+===================================================  ============  ==============  ======
+
+The launch side does not move (1.246 and 1.248 ns), so the 0.28 ns comes off the hold slack. Over
+the 20 worst ends of the group at the fast corner:
+
+==============================  ===================  ===================
+Figure (ns)                     Trial before         Release layout
+==============================  ===================  ===================
+launch clock arrival            1.246 to 1.269       1.248 to 1.274
+capture clock arrival           1.512 to 1.538       1.791 to 1.818
+data path                       0.251 to 0.298       0.251 to 0.299
+hold slack                      +0.066 to +0.110     -0.213 to -0.166
+ends below zero, total          none                 180, -23.9
+==============================  ===================  ===================
+
+At the slow corner the capture clock moves by 0.42 ns (3.408 to 3.829 ns on the worst path), and no
+end of the group falls below zero there (+0.012 ns on the worst path). The same branch is on the
+capture side of the worst ends inside lane 0's first rate-matching stage: 76 of them fall below zero
+at the fast corner (-0.189 ns at worst) and four at the slow corner, where the trial before had
+none.
+
+The chain's route only decides which nets lose the channel. In a copy of the release's tree-stage
+database we moved its three middle repeaters by hand out of the lane buffers, to their west side and
+the row gap above them, and ran the route stage's global route, repair and detailed route on it. The
+chain left the channel, but lanes 0 and 2 kept its lower half and ``clknet_6_2__f__000903_`` still
+ran 3,185 um, with the group's worst hold at -0.151 ns. In the trial before the same channel pushed
+the lane 0 and lane 2 branches round instead (2,054 and 2,210 um, about 100 registers each), where
+nothing fell below zero. The release layout keeps the detour (3,672 um on its routed database), and
+the hold cells that the routed round put into this class stand in for it.
+
+This stays an open weakness: the tree needs the channel for more clock nets than its Metal4 carries,
+the global router divides it anew after any change, and the net that loses it runs round the lane
+buffers, up to 2 mm further (0.25 ns at the fast corner on the release's branch). A fix must keep
+the tree from crossing the lane buffers, for instance by placing the buffers and clock gates that
+feed both sides of them on one side. That is not a setting of flow/cts.tcl, and it was not tried.
+
+The figures come from ``scripts/tree_arrivals.tcl``, which the router runs on one database with the
+flow's constraints. Its environment names the database (ODB), the constraints of both modes (SDC and
+SHIFT_SDC), a folder for its scratch files (FLOW_BUILD) and its report (OUT), and optionally a
+region for the channel list (CHANNEL, here ``1624 1897 1665 2420``), a list of every clock net
+(TREE), and the group (FROM and TO, by default ``u_turbo_setup.*`` and ``g_lane\[1\]*``). It was run
+on the tree-stage and global-route databases of both builds and on the release's routed database,
+and with FROM and TO set to ``g_lane\[0\].u_rm1.*`` for lane 0. A global-route database is first
+routed in detail with the route stage's settings, so that the figures read the layout that the first
+routed round starts from. At four threads that layout read hold in the functional mode at the fast
+corner as -0.258 ns (TNS -45.2 ns) in the release layout and +0.020 ns in the trial before, against
+-0.274 ns and +0.010 ns in the flow's runs at eight threads, because the detailed routes differ a
+little with the thread count (the +0.008 ns above is the shift mode's). The repeaters of the copy
+were moved by hand in the router, and only that copy's figures were read with the script.
 
 Figures
 -------
