@@ -225,8 +225,8 @@ at the fast corner (-0.189 ns at worst) and four at the slow corner, where the t
 none.
 
 The chain's route only decides which nets lose the channel. In a copy of the release's tree-stage
-database we moved its three middle repeaters by hand out of the lane buffers, to their west side and
-the row gap above them, and ran the route stage's global route, repair and detailed route on it. The
+database, its three middle repeaters were moved out of the lane buffers, to their west side and
+the row gap above them, and the route stage's global route, repair and detailed route ran on it. The
 chain left the channel, but lanes 0 and 2 kept its lower half and ``clknet_6_2__f__000903_`` still
 ran 3,185 um, with the group's worst hold at -0.151 ns. In the trial before the same channel pushed
 the lane 0 and lane 2 branches round instead (2,054 and 2,210 um, about 100 registers each), where
@@ -251,7 +251,8 @@ routed round starts from. At four threads that layout read hold in the functiona
 corner as -0.258 ns (TNS -45.2 ns) in the release layout and +0.020 ns in the trial before, against
 -0.274 ns and +0.010 ns in the flow's runs at eight threads, because the detailed routes differ a
 little with the thread count (the +0.008 ns above is the shift mode's). The repeaters of the copy
-were moved by hand in the router, and only that copy's figures were read with the script.
+were moved by a scratch edit in the router that is not kept in the project, and only that copy's
+figures were read with the script.
 
 Figures
 -------
