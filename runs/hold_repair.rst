@@ -239,6 +239,19 @@ buffers, up to 2 mm further (0.25 ns at the fast corner on the release's branch)
 the tree from crossing the lane buffers, for instance by placing the buffers and clock gates that
 feed both sides of them on one side. That is not a setting of flow/cts.tcl, and it was not tried.
 
+The same reading found two more clock nets that are routed well beyond their span, in both builds,
+and left them as they are:
+
+- The access clock gates of HARQ banks 6 and 7 are placed south of the lane buffers and their
+  registers north of them. Bank 6's access tree is routed 2,574 um for a span of 1,363 um.
+- The macro clock repeaters lie on a straight line from the tree to the macro's gate, across any
+  macro between them, so some chain nets run round the macros (``macro_clock_lead401``: 1,609 um
+  for a span of 849 um).
+
+Nothing in the flow flags a clock net that global routing takes round about. The tree stage
+balances and repairs hold on placement estimates, and the routed round pads what such a detour
+costs.
+
 The figures come from ``scripts/tree_arrivals.tcl``, which the router runs on one database with the
 flow's constraints. Its environment names the database (ODB), the constraints of both modes (SDC and
 SHIFT_SDC), a folder for its scratch files (FLOW_BUILD) and its report (OUT), and optionally a
