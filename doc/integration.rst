@@ -520,15 +520,15 @@ Not checked
 
 - Density and metal fill, which are the chip's (see above).
 - The release run checked the kit's 590 main rules, since the sign-off command leaves the extra
-  rules off for designs of more than 10,000 cells. The SRAM macros are black boxes in DRC and LVS.
+  rules off for designs of more than 10,000 cells. The 272 extra rules passed with no marker in a
+  run of their own on the same layout (run record "DRC with the kit's extra rules"). The SRAM
+  macros are black boxes in DRC and LVS.
 - The SRAMs have a fast view at -55 C only, which stands in for -40 C in the fast corner.
 - The slow and fast parasitics are the nominal extraction with its capacitance scaled by 1.12 and
   0.88, because the kit's extraction rules are nominal only.
 - The power comes from a simulation without cell delays, so glitch power is left out. The IR
   analysis is static, with ideal sources at the taps.
 - Hold at the fast corner has 44 ps of slack, between a lane and the ingress.
-- The kit's extra DRC rules had not ended on the release layout when these notes were written (run
-  record "DRC with the kit's extra rules").
 - The router's own check skips some of the LEF's LEF58_ENCLOSURE rules.
 - The crossings are checked for their structure. Pulse widths and the stability of the data behind
   a handshake are left to the testbench.

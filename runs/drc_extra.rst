@@ -7,10 +7,82 @@ every run. The extra rules are the kit's latch-up (LU), well (NW and others) and
 through their own configuration, ``signoff/hsdsch_enc_extra.toml``, which takes the same limits and
 layout and sets ``extra_rules = true``, in an output folder of their own::
 
-   signoff run signoff/hsdsch_enc_extra.toml --only drc -D final=FOLDER --out build/signoff/FOLDER -j 3
+   signoff run signoff/hsdsch_enc_extra.toml --only drc -D final=FOLDER --out build/signoff/OUT -j 7
 
-The deck splits the extra rules into six scripts, and each runs flat on one core. On this block two
-of them (the well rules and LU.c, LU.c1) ran for more than 2 h 20 min without ending.
+FOLDER holds the routed DEF, GDS, database and netlist of one layout. The deck splits the extra
+rules into six scripts, and each runs flat on one core. On this block the well rules and LU.c, LU.c1
+take about 2 h 25 min each, so a run lasts about three hours.
+
+Release layout
+--------------
+
+The run on the release layout ended with no marker. Its folder held the routed files of the release
+run (DEF SHA-256 904e63de...), and it ran from 21:53 on 20 December to 00:49 with four scripts at a time. Before the
+rules, the command read the layout and held the GDS to the database (27 minutes). From its output:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10527 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
+                 RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules; markers in .../drc_extra_s4/drc
+   gds/wires: 0 shapes of the database are missing from the GDS
+   gds/cells: 0 cells differ between the GDS and the database
+
+The 862 rules are the 590 main rules, which the release run had passed, and 272 extra rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Rules
+     - Script
+     - Rules run
+     - Time
+     - Markers
+   * - NW and the other well rules
+     - extra0
+     - 179
+     - 2 h 25 min
+     - 0
+   * - LU.a
+     - extra1
+     - 1
+     - 22 min
+     - 0
+   * - LU.d
+     - extra2
+     - 1
+     - 32 min
+     - 0
+   * - LU.d1
+     - extra3
+     - 1
+     - 30 min
+     - 0
+   * - LU.c, LU.c1
+     - extra4
+     - 2
+     - 2 h 28 min
+     - 0
+   * - metal, via, slot and metal fill rules (M1 to M5, V1 to V4, Slt, M1Fil to M5Fil, TM1Fil,
+       TM2Fil)
+     - extra5
+     - 88
+     - 23 min
+     - 0
+   * - main rules (front end, back end, wells)
+     - front, back, wells
+     - 590
+     - 18 min each
+     - 0
+
+The block keeps to the extra rules as it stands, so no marker needed a fix. Density was not
+checked, because metal fill and the density rules are the chip's after its own fill (integration
+notes, "Layers and the notch"). An earlier run on the same layout (folder ``drc_extra_final``) was
+stopped with the machine after LU.a and LU.d had passed. The first run, on the layout of f77d51c, is
+kept below for its times.
 
 Layout of f77d51c
 -----------------
@@ -51,47 +123,3 @@ closure layout had replaced it. Its extra scripts stood as follows:
      - extra4
      - stopped after 3 h 12 min
      - not judged
-
-Release layout
---------------
-
-The run on the release layout (output folder ``drc_extra_final``, the database and GDS of the
-release run's layout) started while the release run was in its last hour, with three scripts at a
-time. The release run itself had passed the 590 main rules with no marker. When this record was
-written, 78 minutes into the extra scripts, they stood as follows:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Rules
-     - Script
-     - Time
-     - Markers
-   * - LU.a
-     - extra1
-     - 30 min
-     - 0
-   * - LU.d
-     - extra2
-     - 46 min
-     - 0
-   * - NW and the other well rules
-     - extra0
-     - running
-     - not judged
-   * - LU.c, LU.c1
-     - extra4
-     - running
-     - not judged
-   * - LU.d1
-     - extra3
-     - not started
-     - not judged
-   * - the 88 rules of extra5
-     - extra5
-     - not started
-     - not judged
-
-So the extra rules are judged on the release layout only in part, and the item stays open. The run
-was left going in its folder.

@@ -165,8 +165,9 @@ Not run or open
 ``signoff/pending`` was empty for the run. After it, one row of the project's own went in for the
 first point below.
 
-- The kit's extra DRC rules run in their own folder on this layout (record "DRC with the kit's
-  extra rules"). They had not ended when this record was written.
+- The kit's extra DRC rules ran in their own folder on this layout after the release run (record
+  "DRC with the kit's extra rules"): 0 markers of 272 rules, 10,527 s. The pending row was then
+  taken out.
 - ``make tap-currents`` on this run first failed: it took each tap's pad as 6 um square, and on
   the 16 um straps it found 20 of the 89.2 mA on VDD. With the pad as the strap-width square where
   the analysis places its source, the taps of each rail sum to 88.8 mA, and the integration notes

@@ -123,3 +123,14 @@ because its full run was stopped.
      - 88,101
      - 1.648
      - Release 1.0
+   * - 69c3c12 layout, extra rules
+     - DRC with the kit's extra rules, pass
+     -
+     -
+     -
+     -
+     - 0
+     - 4
+     - 88,101
+     - 1.648
+     - DRC with the kit's extra rules
