@@ -559,6 +559,28 @@ core tree in the shift mode. Three changes are made to the tree as built:
 
 The run record "Hold repair traced to its causes" gives the figures.
 
+The tree is balanced and its hold repaired on placement estimates, so a clock net that global
+routing takes round the macros or the lane buffers shows up only as a late branch, whose hold
+paths the routed round then pads. We therefore compare every routed clock net (USE CLOCK) with the
+rectilinear Steiner length of its pins. A net that is routed more than 1.25 times that estimate and
+more than 200 um over it is a detour, and the flow stops after routing when it finds one.
+
+- The 200 um follow from the fast corner, where hold is tightest. There the commonest tree buffer
+  (sg13g2_buf_4) slows by 0.45 ns per pF, and Metal3 and Metal4 carry about 0.175 fF and 1.1 ohm
+  per um in the flow's RC values. 200 um of extra wire delays the branch by about 16 ps through the
+  buffer and 7 ps through the wire into four buffer inputs, 23 ps in all before the slower slew
+  reaches the next stage. That is close to half of the 50 ps hold uncertainty.
+- The ratio keeps long trunks out, whose layer changes and pin access add length along their
+  straight path. On the release layout (commit 69c3c12), half of the 4,493 clock nets are routed
+  within 1.8% of their estimate, and of the 490 nets with an estimate of 200 um or more, 90% lie
+  within 1.074 times it and 95% within 1.156 times.
+
+The estimate is exact for two and three pins, where it is the half perimeter of their box. For more
+pins it starts from the rectilinear spanning tree and adds Steiner points, each at the median of a
+tree node and two of its neighbours, while they shorten it, so it is never longer than the spanning
+tree. Pins are placed at the centre of their shapes, and the routed length is the sum of the wire's
+path segments.
+
 Power virus and IR drop
 =======================
 
