@@ -52,6 +52,7 @@ signoff: gds
 	status=0; signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) netlist-checks netlist-check-cases CHECK_NETLIST=$(FLOW_BUILD)/final/hsdsch_enc.v || status=1; \
 	$(MAKE) check-floorplan check-floorplan-wire-case CHECK_DEF=$(FLOW_BUILD)/final/hsdsch_enc.def || status=1; \
+	$(MAKE) clock-detours clock-detours-case CHECK_DEF=$(FLOW_BUILD)/final/hsdsch_enc.def || status=1; \
 	$(MAKE) ir-map ir-map-case || status=1; \
 	$(MAKE) views views-case || status=1; \
 	$(MAKE) hold-classes || status=1; \

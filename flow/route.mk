@@ -1,6 +1,6 @@
 # Included by the top Makefile after flow/flow.mk: make cts, route, finish, gds, eco, route-picture.
 # Each stage starts from the database of the one before and reruns only when the content of what
-# it reads has changed.
+# it reads has changed. Fill waits for the clock detour check on the routed layout.
 
 PLACE_DEF ?= $(FLOW_BUILD)/place.def
 SHIFT_SDC ?= constraints/shift.sdc
@@ -32,8 +32,18 @@ $(FLOW_BUILD)/route.def: $(FLOW_BUILD)/route.sum
 
 route: $(FLOW_BUILD)/route.def
 
+# CLOCK DETOURS
+# The routed layout's clock nets are checked before fill. A failed check removes its report, so that
+# the next make checks again.
+$(FLOW_BUILD)/route_clock_detours.txt: $(FLOW_BUILD)/route.def scripts/clock_detours.tcl flow/settings/design.tcl
+	@DEF=$< openroad -exit -no_splash scripts/clock_detours.tcl > $(FLOW_BUILD)/route_clock_detours.log 2>&1; \
+	    status=$$?; grep -v '^\[INFO' $(FLOW_BUILD)/route_clock_detours.log > $@; cat $@; \
+	    if [ $$status -eq 0 ] && grep -q '^PASS clock_detours' $@; then exit 0; fi; \
+	    grep -q '^FAIL clock_detours' $@ || echo "FAIL clock_detours: the check stopped, see $(FLOW_BUILD)/route_clock_detours.log"; \
+	    rm -f $@; exit 1
+
 # FILL AND FINAL CHECKS
-$(FLOW_BUILD)/finish.sum: $(FLOW_BUILD)/route.def flow-force
+$(FLOW_BUILD)/finish.sum: $(FLOW_BUILD)/route.def $(FLOW_BUILD)/route_clock_detours.txt flow-force
 	$(call stamp,$@,$(FLOW_BUILD)/route.def flow/finish.tcl flow/settings/route.tcl $(ROUTE_COMMON))
 
 $(FINAL_DIR)/hsdsch_enc.def: $(FLOW_BUILD)/finish.sum

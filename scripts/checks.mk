@@ -221,6 +221,33 @@ tap-currents:
 	python3 scripts/tap_currents.py --taps $(SUPPLY_TAPS) --ir $(IR_DIR) --supply 1.2 --scale 1.25 \
 	    --grid $(TAP_GRID) --report $(MEASURE_DIR)/tap_currents.txt
 
+# CLOCK DETOURS
+# Every clock net of a routed layout against the Steiner length of its pins. CHECK_DEF names the
+# layout when it is given, and the final one stands in for the placed default of the floorplan check.
+DETOUR_DEF = $(if $(filter command line environment,$(origin CHECK_DEF)),$(CHECK_DEF),$(FINAL_DIR)/hsdsch_enc.def)
+DETOUR_LOG = $(basename $(DETOUR_DEF))_clock_detours.log
+
+.PHONY: clock-detours clock-detours-case
+
+clock-detours: $(DETOUR_DEF)
+	@DEF=$(DETOUR_DEF) openroad -exit -no_splash scripts/clock_detours.tcl > $(DETOUR_LOG) 2>&1; \
+	    status=$$?; grep -v '^\[INFO' $(DETOUR_LOG); \
+	    if [ $$status -eq 0 ] && grep -q '^PASS clock_detours' $(DETOUR_LOG); then exit 0; fi; \
+	    grep -q '^FAIL clock_detours' $(DETOUR_LOG) || echo "FAIL clock_detours: the check stopped, see $(DETOUR_LOG)"; \
+	    exit 1
+
+# The case adds 1 mm of Metal4, out and back, to one leaf net of the clock trees, and passes only if
+# the check then lists that net.
+clock-detours-case: $(DETOUR_DEF)
+	@bad=$(basename $(DETOUR_DEF))_clock_detour.def; \
+	net=$$(python3 tests/cases/clock_detour.py $(DETOUR_DEF) $$bad | sed -n 's/^detoured \([^ ]*\) .*/\1/p'); \
+	test -n "$$net" || { echo "FAIL clock-detours-case: no clock net of $(DETOUR_DEF) was detoured"; exit 1; }; \
+	DEF=$$bad openroad -exit -no_splash scripts/clock_detours.tcl > $${bad%.def}.log 2>&1; \
+	status=$$?; grep -E "^FAIL|^$$net " $${bad%.def}.log; \
+	test $$status -ne 0 || { echo "FAIL clock-detours-case: the check passed the detour of $$net"; exit 1; }; \
+	grep -q "^$$net " $${bad%.def}.log || { echo "FAIL clock-detours-case: the check missed $$net"; exit 1; }; \
+	echo "PASS clock-detours-case: the check lists $$net, as it must"
+
 # HOLD CELLS
 # Every hold cell of the final layout with the path that it pads, sorted by the stage that added it,
 # the mode and corner where its path is tightest, and the kind of path.
