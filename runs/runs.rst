@@ -134,3 +134,14 @@ because its full run was stopped.
      - 88,101
      - 1.648
      - DRC with the kit's extra rules
+   * - 69c3c12 layout, clock detours
+     - clock detour check, FAIL (13 clock nets)
+     -
+     -
+     -
+     -
+     -
+     - 4
+     - 88,101
+     - 1.648
+     - Clock detours on the release layout
