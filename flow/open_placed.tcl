@@ -54,17 +54,20 @@ proc read_shift_mode {} {
     set_mode func
 }
 
-# Worst setup and hold slack and their totals in each scene, in ns, printed and kept in
-# STAGE_timing.txt.
+# Worst setup and hold slack, their totals and the hold ends below zero in each scene, in ns,
+# printed and kept in STAGE_timing.txt.
 proc report_corners {stage} {
     global build
     set summary [open $build/${stage}_timing.txt w]
     foreach scene [get_scenes *] {
-        set line [format "%s %s: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f" $stage [get_name $scene] \
+        set hold_misses [llength [find_timing_paths -path_delay min -scenes $scene -slack_max 0 \
+            -group_path_count 1000000 -endpoint_path_count 1]]
+        set line [format "%s %s: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f, %d hold ends below zero" \
+            $stage [get_name $scene] \
             [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
             [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
             [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
-            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}] $hold_misses]
         puts $line
         puts $summary $line
     }
