@@ -720,7 +720,8 @@ the inner corner, where ``rm2`` and the bank mux sit.
      - pins south
    * - Lane buffers
      - a 2 x 2 group in the west leg, pins facing a shared channel, ending 150 um west of the
-       notch so that the channel is open at both ends
+       notch so that the channel is open at both ends, with a street of 160 um between the two
+       columns
      - pins north or south
    * - Interleaver buffers
      - side by side under the inner north-facing edge, east of the egress pins
@@ -729,6 +730,17 @@ the inner corner, where ``rm2`` and the bank mux sit.
 Channels between macros are at least 40 um, and every macro has a placement halo. The floorplan
 script finds the macros by master and index and places them from these rules, so a change of LANES
 or of the outline needs no hand edits.
+
+The lane buffers block Metal1 to Metal4, so a wire from the south to their pin channel or to HARQ 6
+and 7 can pass over them on Metal5 but can cross them upright only at their ends or in the street
+between the two columns. The street holds no cells. Its width follows from the nets that need it.
+On the release 1.0 layout (commit 69c3c12), 518 signal nets and 12 clock nets had pins on both
+sides of the lane buffers and their shortest way across through the street rather than round an
+end, while the 40 um channel of that layout carried 135 nets at mid height and held the global
+router's overflow. Metal2 and Metal4 have a track every 0.48 um, and the global router keeps back
+30% of Metal2 and 10% of Metal4, which leaves 3.33 tracks per um for the two layers together. The
+530 nets therefore need 159 um, and the street is 160 um wide. The clock nets among them route on
+Metal4 alone and need 12 of its tracks, 6 um.
 
 Pins
 ----

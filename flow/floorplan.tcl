@@ -106,6 +106,7 @@ set north_bottom [lindex $box 1]
 # above it. The channel lies above the notch's edge, so without the gap its east end would be shut
 # and every net into it would go round by the west end.
 set lanes [macros_of lane]
+set lane_columns {}
 lassign [size_of [lindex $lanes 0]] lane_width lane_height
 set group_height [expr {2 * $lane_height + $lane_pin_channel}]
 set lower_y [expr {($stack_top + $north_bottom - $group_height) / 2}]
@@ -113,9 +114,10 @@ set x [expr {$notch_x - $lane_east_gap}]
 for {set index 0} {$index < [llength $lanes]} {incr index 2} {
     set lower [put [lindex $lanes $index] [expr {$x - $lane_width}] $lower_y MX]
     if {$index + 1 < [llength $lanes]} {
-        put [lindex $lanes [expr {$index + 1}]] [lindex $lower 0] [expr {[lindex $lower 3] + $lane_pin_channel}] R0 floor ceil
+        set upper [put [lindex $lanes [expr {$index + 1}]] [lindex $lower 0] [expr {[lindex $lower 3] + $lane_pin_channel}] R0 floor ceil]
     }
-    set x [expr {[lindex $lower 0] - $macro_channel}]
+    lappend lane_columns [list $lower $upper]
+    set x [expr {[lindex $lower 0] - $lane_street}]
 }
 
 # Interleaver buffers under the inner north-facing edge, east of the egress pins, pins south
@@ -128,6 +130,17 @@ foreach inst [macros_of il] {
 
 # Rows stop a halo short of every macro.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# LANE STREET
+# Every net and clock branch from the south to the lane buffers' pin channel or to the northern HARQ
+# macros crosses the lane buffers, and a vertical wire can do so only between their columns or at
+# their ends. The street between the columns holds no cells beside the lane buffers, so that its
+# Metal2 and Metal4 tracks are left to those wires.
+for {set index 1} {$index < [llength $lane_columns]} {incr index} {
+    foreach east [lindex $lane_columns [expr {$index - 1}]] west [lindex $lane_columns $index] {
+        create_blockage -region [list [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $east 3]]
+    }
+}
 
 # PINS
 # Egress pins sit on the inner north-facing edge, from the inner corner eastward, where the spreader

@@ -15,6 +15,7 @@ set macro_channel 40.0
 set harq_south_start 1000.0    ;# keeps a wide channel at the pin edge of HARQ 4
 set lane_pin_channel 80.0      ;# the lane buffers' shared pin channel
 set lane_east_gap 150.0        ;# opens the pin channel's east end, which the notch would close
+set lane_street 160.0          ;# between the two columns of lane buffers, kept free of cells
 
 # PINS
 set pin_layer_horizontal Metal3
