@@ -14,7 +14,7 @@ export PLACE_DEF SHIFT_SDC
 
 # CLOCK TREE
 $(FLOW_BUILD)/cts.sum: $(PLACE_DEF) flow-force
-	$(call stamp,$@,$(PLACE_DEF) flow/cts.tcl $(ROUTE_COMMON))
+	$(call stamp,$@,$(PLACE_DEF) flow/cts.tcl flow/settings/floorplan.tcl $(ROUTE_COMMON))
 
 $(FLOW_BUILD)/cts.def: $(FLOW_BUILD)/cts.sum
 	$(call layout,flow/cts.tcl,$(FLOW_BUILD)/cts.log,$@)

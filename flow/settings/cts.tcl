@@ -19,6 +19,8 @@ set cts_root_buffer sg13g2_buf_16
 # so the tree keeps the default rule.
 set cts_wire_rule none
 set small_clock_buffer sg13g2_buf_4
+set region_clock_buffer sg13g2_buf_8
+set pin_band 100.0            ;# um beside a macro's pin edge that tree trunks keep out of
 
 # REPAIR
 set setup_margin 0.2           ;# ns, for the wires that routing adds
@@ -34,7 +36,10 @@ set balance_step 0.12          ;# ns, about one buffer of the chain at the slow 
 # and the uncertainty of 0.05 ns, less a register's 0.14 ns clock to output, and 0.1 ns for the
 # spread of the launching registers.
 set macro_clock_gate sg13g2_slgcp_1
-set macro_clock_buffer sg13g2_buf_8
 set macro_clock_lead 1.0       ;# ns at the slow corner
-set macro_clock_spacing 500.0  ;# um between repeaters
-set macro_clock_stage_delay 0.15   ;# ns a repeater and its wire take at the slow corner
+# Chains to the far macros start at the core clock mux, so the distance bounds their lead. buf_8
+# every 500 um gave them 0.5 to 0.9 ns, buf_16 every 1,000 um 0.75 to 1.0 ns.
+set macro_clock_buffer sg13g2_buf_16
+set macro_clock_spacing 1000.0 ;# um between repeaters
+set macro_clock_stage_delay 0.25   ;# ns a repeater and its wire take at the slow corner
+set macro_path_step 10.0       ;# um, the grid on which chains find their way round the macros
