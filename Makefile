@@ -56,6 +56,7 @@ signoff: gds
 	$(MAKE) ir-map ir-map-case || status=1; \
 	$(MAKE) views views-case || status=1; \
 	$(MAKE) hold-classes || status=1; \
+	$(MAKE) clock-load || status=1; \
 	exit $$status
 
 clean:

@@ -267,3 +267,25 @@ hold-classes:
 	@tail -1 $(HOLD_DIR)/hold_cells.log
 	python3 scripts/hold_classes.py $(HOLD_DIR)/hold_cells.tsv --stage tree $(HOLD_DIR)/cts.names \
 	    --stage global_route $(HOLD_DIR)/global_route.names | tee $(HOLD_DIR)/hold_classes.txt
+
+# CLOCK LOAD AND PICTURE
+# Wire and total capacitance of the final layout's clock nets at each corner, extracted as sign-off
+# extracts them, and the clock wiring over the lane buffers and the street between them.
+CLOCK_DIR ?= $(FLOW_BUILD)/clock
+CLOCK_DB ?= $(FLOW_BUILD)/final/hsdsch_enc.odb
+CLOCK_AREA ?= 600 1450 2700 2800
+
+.PHONY: clock-load clock-picture
+
+clock-load:
+	@mkdir -p $(CLOCK_DIR)
+	FLOW_BUILD=$(CLOCK_DIR) ODB=$(CLOCK_DB) OUT=$(CLOCK_DIR)/clock_load.txt $(LAYOUT) scripts/clock_load.tcl \
+	    > $(CLOCK_DIR)/clock_load.log 2>&1 || { tail -20 $(CLOCK_DIR)/clock_load.log; exit 1; }
+	@cat $(CLOCK_DIR)/clock_load.txt
+
+clock-picture: $(FINAL_DIR)/hsdsch_enc.def
+	@mkdir -p $(CLOCK_DIR)
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(CLOCK_DIR)/lane_clock.png AREA="$(CLOCK_AREA)" \
+	    openroad -exit -no_splash scripts/clock_picture.tcl > $(CLOCK_DIR)/clock_picture.log 2>&1 \
+	    || { tail -20 $(CLOCK_DIR)/clock_picture.log; exit 1; }
+	@echo "picture: $(CLOCK_DIR)/lane_clock.png"
