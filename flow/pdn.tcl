@@ -33,6 +33,10 @@ set topmetal1_half [expr {($topmetal1_width + $topmetal1_spacing) / 2}]
 set topmetal1_offset [expr {fmod(2 * $topmetal1_pitch - $core_margin_x - $topmetal1_half, $topmetal1_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -spacing $topmetal1_spacing \
     -pitch $topmetal1_pitch -offset $topmetal1_offset
+# One more pair over the clock and test entry at the west edge, where the drop is highest, 76 um
+# short of the first pair of the pattern
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -spacing $topmetal1_spacing \
+    -pitch $topmetal1_pitch -offset $edge_pair_offset -number_of_straps 1
 # The rail vias keep the 14 columns that a 6 um strap gave them, so that Metal2 to Metal4 keep their
 # tracks under the wider straps.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 14

@@ -8,6 +8,7 @@ set topmetal1_width 16.0
 set topmetal1_spacing 4.0
 # Pairs repeat every W/48, so that pairs stand over the supply taps at W/6, W/4, W/2 and 5W/6.
 set topmetal1_pitch [expr {$die_width / 48}]
+set edge_pair_offset 10.0      ;# um from the core's west edge to the first strap's centre
 
 # MACRO GRIDS
 set macro_metal5_width 2.4
