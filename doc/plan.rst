@@ -544,7 +544,23 @@ Clock trees
 -----------
 
 One tree is built from each clock port, and the test clock muxes at the root let tck drive the
-core tree in the shift mode. Three changes are made to the tree as built:
+core tree in the shift mode. The tree builder does not see that the lane buffers can be crossed
+upright only at their ends and in the street between their columns, so two steps keep its branches
+from running round them:
+
+- Before the tree is built, the sinks of a clock or clock gate that its driver can reach only
+  across the lane buffers are put behind a buffer of their own at the nearest of those ways into
+  their region (the pin channel, the strip north of the lane buffers, or the south). These buffers
+  are held while the tree is built, since the tree builder would otherwise move and copy them.
+- After the tree is built, a tree buffer that its driver reaches only across the lane buffers moves
+  to the nearest way into its region, and its loads on the driver's side move to the driver's net
+  while the fanout limit of 8 allows.
+
+Next to a HARQ or interleaver macro's pin edge, the macro's own nets fill Metal3 and Metal5 for
+about 80 um, and clock nets that run along the edge there wind through the layers. Tree buffers
+that drive only other tree buffers are therefore moved 100 um out from the pin edges, so that the
+trunks run beyond that band and only the leaves reach into it. Three further changes are made to
+the tree as built:
 
 - clk_cfg's branch starts behind its clock mux, about 2 ns earlier than the core tree, so a chain of
   buffers between the ``clk_cfg`` port and the mux brings its mean latency to clk_core's.
@@ -552,8 +568,9 @@ core tree in the shift mode. Three changes are made to the tree as built:
   earlier at the slow corner (0.45 ns at the fast one) than the registers around it. The SRAMs hold
   their data and mask inputs up to 0.41 ns after the clock edge at the fast corner, longer than a
   register's clock to output, while their writes have over 4 ns of setup slack and their reads are
-  the block's longest paths. The macros farthest east gain less, because the tree reaches them from
-  the west edge in close to the least time that buffers allow.
+  the block's longest paths. The repeaters (sg13g2_buf_16, one every 1,000 um) follow the shortest
+  way round the macros on a 10 um grid, with one more wherever the way turns back along either
+  axis, and keep out of the pin bands.
 - Every port has a buffer of its own, held against later repairs, and logic that reads an output
   port's net takes the signal ahead of that buffer, so the chip's load never slows an inner path.
 

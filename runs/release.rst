@@ -22,7 +22,6 @@ the layout built in the working tree from the same commit
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 4 s
@@ -58,7 +57,8 @@ the layout built in the working tree from the same commit
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS hsdsch_enc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-``lock`` printed N/A in the clone, which has no locked limits beside it. In the working tree
+The ``lock`` line is left out above. It printed N/A because the clone has no locked limits beside it,
+so the command had nothing to compare. In the working tree
 ``signoff run signoff/hsdsch_enc.toml --only lock`` passed 2 of 2 items with the outline goal in.
 ``record`` printed N/A because the run wrote ``runs/signoff.csv`` instead of comparing it.
 
