@@ -274,6 +274,7 @@ hold-classes:
 CLOCK_DIR ?= $(FLOW_BUILD)/clock
 CLOCK_DB ?= $(FLOW_BUILD)/final/hsdsch_enc.odb
 CLOCK_AREA ?= 600 1450 2700 2800
+CLOCK_DEF ?= $(FINAL_DIR)/hsdsch_enc.def
 
 .PHONY: clock-load clock-picture
 
@@ -283,9 +284,10 @@ clock-load:
 	    > $(CLOCK_DIR)/clock_load.log 2>&1 || { tail -20 $(CLOCK_DIR)/clock_load.log; exit 1; }
 	@cat $(CLOCK_DIR)/clock_load.txt
 
-clock-picture: $(FINAL_DIR)/hsdsch_enc.def
+clock-picture: $(CLOCK_DEF)
 	@mkdir -p $(CLOCK_DIR)
-	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(CLOCK_DIR)/lane_clock.png AREA="$(CLOCK_AREA)" \
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(CLOCK_DIR)/lane_clock_full.png AREA="$(CLOCK_AREA)" \
 	    openroad -exit -no_splash scripts/clock_picture.tcl > $(CLOCK_DIR)/clock_picture.log 2>&1 \
 	    || { tail -20 $(CLOCK_DIR)/clock_picture.log; exit 1; }
+	magick $(CLOCK_DIR)/lane_clock_full.png -resize 800x -colors 64 $(CLOCK_DIR)/lane_clock.png
 	@echo "picture: $(CLOCK_DIR)/lane_clock.png"
