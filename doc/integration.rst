@@ -8,9 +8,9 @@ spreader. The block takes transport blocks from the MAC-hs buffer across the die
 sends symbols to the spreader from the notch's south edge, and is fed from the chip's TopMetal2
 grid through six taps per rail.
 
-Unless a table names another source, the figures below are from the layout of release 1.0 (commit
-69c3c12) and its release run (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, run
-record "Release 1.0"), which passed in every mode and corner. The tables marked with a ``make`` target were measured
+Unless a table names another source, the figures below are from the layout of release 1.1 (commit
+f2309ae) and its release run (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, run
+record "Release 1.1"), which passed in every mode and corner. The tables marked with a ``make`` target were measured
 on that layout's routed database, with the run's extracted parasitics, and are taken again the same
 way on each new layout.
 
@@ -61,19 +61,19 @@ derates cancel, in ns from the clock's edge at its pin.
      - fast_1p32V_m40C
    * - ``clk_core``
      - 15,530
-     - 3.306
-     - 2.153
-     - 1.481
+     - 3.239
+     - 2.086
+     - 1.414
    * - ``clk_cfg``
      - 96
-     - 3.170
-     - 1.976
-     - 1.346
+     - 3.208
+     - 1.997
+     - 1.357
    * - ``tck``
      - 85
-     - 2.889
-     - 1.807
-     - 1.224
+     - 2.752
+     - 1.715
+     - 1.157
 
 .. list-table:: Arrival at the port registers, minimum / mean / maximum (``make clock-insertion``)
    :header-rows: 1
@@ -88,33 +88,33 @@ derates cancel, in ns from the clock's edge at its pin.
    * - ``clk_core``
      - ingress
      - 73
-     - 3.614 / 3.629 / 3.647
-     - 2.408 / 2.418 / 2.431
-     - 1.695 / 1.701 / 1.716
+     - 3.221 / 3.229 / 3.250
+     - 2.079 / 2.089 / 2.095
+     - 1.409 / 1.420 / 1.430
    * - ``clk_core``
      - egress
      - 86
-     - 3.144 / 3.178 / 3.237
-     - 2.043 / 2.069 / 2.115
-     - 1.406 / 1.426 / 1.461
+     - 3.185 / 3.209 / 3.236
+     - 2.059 / 2.073 / 2.087
+     - 1.401 / 1.409 / 1.416
    * - ``clk_cfg``
      - AXI4-Lite
      - 87
-     - 3.166 / 3.170 / 3.178
-     - 1.972 / 1.976 / 1.981
-     - 1.343 / 1.346 / 1.349
+     - 3.204 / 3.208 / 3.212
+     - 1.995 / 1.997 / 2.000
+     - 1.356 / 1.357 / 1.360
    * - ``tck``
      - TAP
      - 10
-     - 2.885 / 2.889 / 2.894
-     - 1.803 / 1.808 / 1.840
-     - 1.219 / 1.222 / 1.228
+     - 2.745 / 2.750 / 2.754
+     - 1.709 / 1.715 / 1.741
+     - 1.152 / 1.155 / 1.158
 
 Both tables come from ``make clock-insertion INSERTION_ODB=... SPEF_DIR=...`` (script
 ``scripts/clock_insertion.tcl``), one corner per session, which reads the routed database, the
 sign-off run's SPEF of that corner and ``constraints/func.sdc`` with the clock trees built. The
-ingress registers lie up to 0.34 ns (slow corner) after the mean, which the sign-off run's timing of
-the ingress budget already includes. Sixteen AXI4-Lite inputs reach no register (``cfg_awaddr[1:0]``,
+port registers lie within 0.06 ns of their clock's mean, which the sign-off run's timing of the
+budgets already includes. Sixteen AXI4-Lite inputs reach no register (``cfg_awaddr[1:0]``,
 ``cfg_araddr[1:0]``, ``cfg_wdata[31:30]`` and ``cfg_wdata[15:6]``), as the register map ignores them.
 
 clk_cfg and clk_core
@@ -126,9 +126,9 @@ edges as aligned at the pins, since the divider lies outside it. Inside the bloc
 would reach its registers about 2 ns before ``clk_core`` reaches its own, because its tree is small.
 The clock-tree stage therefore puts a chain of sg13g2_buf_4 between the ``clk_cfg`` port and its
 test clock mux until the mean latencies agree within half a buffer (0.06 ns) at the slow corner. On
-this layout the chain has 19 buffers (flow log of the clock-tree stage: mean latency 3.271 ns
-against 3.293 ns of ``clk_core``, on placement parasitics). On the routed layout the ``clk_cfg``
-mean comes before the ``clk_core`` mean by 0.136 ns (slow), 0.177 ns (typical) and 0.135 ns
+this layout the chain has 19 buffers (flow log of the clock-tree stage: mean latency 3.288 ns
+against 3.346 ns of ``clk_core``, on placement parasitics). On the routed layout the ``clk_cfg``
+mean comes before the ``clk_core`` mean by 0.031 ns (slow), 0.089 ns (typical) and 0.057 ns
 (fast).
 
 The skew that the chip adds between the two pins eats into the slack of the paths between the
@@ -145,28 +145,32 @@ clocks. Their worst slack, with uncertainty and derates:
      - fast_1p32V_m40C
    * - ``clk_core`` to ``clk_cfg``
      - setup
-     - 4.314
-     - 6.729
-     - 8.130
+     - 9.393
+     - 9.824
+     - 10.114
    * - ``clk_core`` to ``clk_cfg``
      - hold
-     - 5.058
-     - 3.103
-     - 1.960
+     - 0.453
+     - 0.299
+     - 0.163
    * - ``clk_cfg`` to ``clk_core``
      - setup
-     - 5.661
-     - 7.898
-     - 9.065
+     - 5.636
+     - 7.727
+     - 8.838
    * - ``clk_cfg`` to ``clk_core``
      - hold
-     - 1.102
-     - 0.611
-     - 0.379
+     - 1.208
+     - 0.658
+     - 0.401
 
-The rising edge of ``clk_cfg`` must therefore reach its pin no more than 0.37 ns before and no more
-than 1.9 ns after the matching ``clk_core`` edge reaches its own pin, in every corner. Both limits
-come from hold at the fast corner.
+The rising edge of ``clk_cfg`` must therefore reach its pin no more than 0.40 ns before and no more
+than 0.16 ns after the matching ``clk_core`` edge reaches its own pin, in every corner. Both limits
+come from hold at the fast corner. The limit after is set by a removal check, from the core reset
+synchronizer's output (``u_clk_rst.u_core_reset_sync.q``) to the first stage of its copy in the
+``clk_cfg`` domain (``u_cfg_regs.u_core_reset_catch.meta``). In release 1.0 this limit was 1.9 ns,
+and the flow repairs hold only against aligned pins, so a chip that skews the two pins by more
+than 0.16 ns in that direction must be timed with its own skew.
 
 tck
 ---
@@ -266,69 +270,69 @@ puts ideal sources at these twelve points.
    * - VDD
      - (828.44, 30.00)
      - south, W/6
-     - 4.84
-     - 6.05
+     - 4.39
+     - 5.48
    * - VDD
      - (2,495.32, 30.00)
      - south, W/2
-     - 13.98
-     - 17.47
+     - 13.82
+     - 17.27
    * - VDD
      - (4,162.20, 30.00)
      - south, 5W/6
-     - 16.37
-     - 20.46
+     - 16.31
+     - 20.39
    * - VDD
      - (1,245.16, 555.66)
      - west leg, H/6
-     - 15.76
-     - 19.70
+     - 15.60
+     - 19.51
    * - VDD
      - (1,245.16, 1,666.98)
      - west leg, H/2
-     - 20.59
-     - 25.73
+     - 20.57
+     - 25.71
    * - VDD
      - (1,245.16, 2,778.30)
      - west leg, 5H/6
-     - 17.26
-     - 21.57
+     - 17.40
+     - 21.75
    * - VSS
      - (838.44, 30.00)
      - south, W/6
-     - 4.92
-     - 6.14
+     - 4.59
+     - 5.74
    * - VSS
      - (2,505.32, 30.00)
      - south, W/2
-     - 15.48
-     - 19.35
+     - 15.43
+     - 19.28
    * - VSS
      - (4,172.20, 30.00)
      - south, 5W/6
-     - 16.11
-     - 20.13
+     - 16.06
+     - 20.08
    * - VSS
      - (1,255.16, 555.66)
      - west leg, H/6
-     - 14.39
-     - 17.99
+     - 14.32
+     - 17.90
    * - VSS
      - (1,255.16, 1,666.98)
      - west leg, H/2
-     - 21.69
-     - 27.12
+     - 21.44
+     - 26.81
    * - VSS
      - (1,255.16, 2,778.30)
      - west leg, 5H/6
-     - 16.20
-     - 20.24
+     - 16.24
+     - 20.30
 
 ``make tap-currents`` (``scripts/tap_currents.py``) sums the branch currents that leave each tap's
 pad in the run's static IR analysis (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``) at the
-virus power of 106.5 mW (typical corner, the virus window of the bench run ``virus``). The pad is a
+virus power of 105.7 mW (typical corner, the virus window of the bench run ``virus``). The pad is a
 square of the strap's width (16 um) on the strap under the tap, where the analysis places its
-source. The six taps of each rail carry 88.8 mA, against the 89.2 mA of the analysis's load, and
+source. The six taps of each rail carry 88.1 mA, against the 88.3 mA of the analysis's load, and
 the script fails when a rail's sum misses the load by more than 2%. The column at 1.25 times the
 power scales the currents, because static drop and currents are linear in the load.
 
@@ -344,17 +348,18 @@ block and the chip together. On this layout the block's drop at that power is:
      - Left for the chip
      - Worst point
    * - VDD
-     - 0.759% (9.11 mV)
-     - 1.241% (14.89 mV)
-     - clock entry on the west edge
+     - 0.678% (8.14 mV)
+     - 1.322% (15.86 mV)
+     - middle of the lower leg (3,066, 938)
    * - VSS
-     - 0.782% (9.38 mV)
-     - 1.218% (14.62 mV)
-     - clock entry on the west edge
+     - 0.726% (8.71 mV)
+     - 1.274% (15.29 mV)
+     - middle of the lower leg (3,062, 949)
 
 The drop in the chip's TopMetal2 grid up to the taps adds to the block's, so the chip's share is
 what the block leaves of the 2%. Before the grid fix the block took 1.352% and 1.303% (run record
-"IR-drop fix round").
+"IR-drop fix round"), and in release 1.0 0.759% and 0.782%, at the clock entry on the west edge,
+where a TopMetal1 pair now stands.
 
 Layers and the notch
 ====================
@@ -521,17 +526,18 @@ Not checked
 - Density and metal fill, which are the chip's (see above).
 - The release run checked the kit's 590 main rules, since the sign-off command leaves the extra
   rules off for designs of more than 10,000 cells. The 272 extra rules passed with no marker in a
-  run of their own on the same layout (run record "DRC with the kit's extra rules"). The SRAM
-  macros are black boxes in DRC and LVS.
+  run of their own on release 1.0's layout (run record "DRC with the kit's extra rules"), and were
+  not run on release 1.1's. The SRAM macros are black boxes in DRC and LVS.
 - The SRAMs have a fast view at -55 C only, which stands in for -40 C in the fast corner.
 - The slow and fast parasitics are the nominal extraction with its capacitance scaled by 1.12 and
   0.88, because the kit's extraction rules are nominal only.
 - The power comes from a simulation without cell delays, so glitch power is left out. The IR
   analysis is static, with ideal sources at the taps.
-- Hold at the fast corner has 44 ps of slack, between a lane and the ingress.
+- Hold at the fast corner has 47 ps of slack, in the shift mode from ``s_axis_tdata[9]`` into the
+  ingress buffer.
 - The router's own check skips some of the LEF's LEF58_ENCLOSURE rules.
 - The crossings are checked for their structure. Pulse widths and the stability of the data behind
   a handshake are left to the testbench.
-- Equivalence of the RTL and the routed netlist is proved with scan held off, except for 27 of
+- Equivalence of the RTL and the routed netlist is proved with scan held off, except for 28 of
   51,307 compare points (bits of the lanes' interleaver addresses among them), which rest on 20,000
   random cycles.

@@ -570,7 +570,13 @@ the tree as built:
   register's clock to output, while their writes have over 4 ns of setup slack and their reads are
   the block's longest paths. The repeaters (sg13g2_buf_16, one every 1,000 um) follow the shortest
   way round the macros on a 10 um grid, with one more wherever the way turns back along either
-  axis, and keep out of the pin bands.
+  axis, and keep out of the pin bands. HARQ 3 and interleaver buffer 1 lie farthest from the clock
+  entry, and their chains start at the core clock mux, the root of the tree, so they gain 0.83 and
+  0.93 ns instead of 1.0 ns (HARQ 2 0.97 ns, interleaver buffer 0 1.10 ns, the other macros 1.0 to
+  1.4 ns). That lead is enough. The 1.0 ns hold 0.1 ns for the spread of the launching registers,
+  and only the earliest of them need hold cells for the rest: 8 on HARQ 3's inputs, 4 on
+  interleaver buffer 1's, 3 on HARQ 2's and 4 on interleaver buffer 0's, and none on any other
+  macro (release 1.1 run, ``make hold-classes``).
 - Every port has a buffer of its own, held against later repairs, and logic that reads an output
   port's net takes the signal ahead of that buffer, so the chip's load never slows an inner path.
 

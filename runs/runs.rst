@@ -145,3 +145,36 @@ because its full run was stopped.
      - 88,101
      - 1.648
      - Clock detours on the release layout
+   * - Trial, street of 160 um alone
+     - routed, flow timing
+     - +1.137
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 4
+     - 88,018
+     - 1.644
+     - Clock routing across the lane buffers
+   * - Trial, release 1.1 scripts
+     - routed, flow timing and sign-off slack, power and IR groups
+     - +1.852
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 4
+     - 87,834
+     - 1.646
+     - Clock routing across the lane buffers
+   * - f2309ae, release 1.1
+     - release, SIGNOFF PASS
+     - +1.852
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 4
+     - 87,820
+     - 1.646
+     - Release 1.1
