@@ -791,6 +791,12 @@ of 6 um, the current of each south tap ran along a single strap, and those strap
 keep the 14 columns that a 6 um strap gave them, so that Metal2 to Metal4 keep their tracks under
 the wider straps. The run record "IR fix round" gives the maps before and after.
 
+One more pair of the same straps stands over the clock and test entry at the west edge (VDD from
+12 to 28 um, VSS from 32 to 48 um), 76 um short of the pattern's first pair. With the wider street
+between the lane buffers, the drop there had risen to 0.809% on VSS at 1.25 times the virus power
+in a trial. With the pair, release 1.1 has 0.678% on VDD and 0.726% on VSS, worst in the middle of
+the lower leg (run record "Clock routing across the lane buffers").
+
 Verification
 ============
 
