@@ -7,9 +7,9 @@ upright layer above Metal4, so a clock net from the south to the lane buffers' p
 HARQ 6 and 7 could cross them only in that channel or at the ends of the group. The channel held
 the global router's overflow, and the clock nets that lost it ran round the lane buffers. The worst,
 ``clknet_6_2__f__000903_``, took 3,671 um against 1,634 um and clocked lane 1's gate 0.28 ns late at
-the fast corner (run record "Hold repair traced to its causes"), and the routed round padded 352
-register-to-register ends behind it. The clock detour check listed 13 clock nets of that layout
-(run record "Clock detours on the release layout").
+the fast corner (run record "Hold repair traced to its causes"), and the routed round put 352 hold
+cells on register-to-register paths behind it. The clock detour check listed 13 clock nets of that
+layout (run record "Clock detours on the release layout").
 
 Cause and fix
 -------------
@@ -86,7 +86,7 @@ the route stage's own figure at the slow corner.
      - 0
      - +1.347
      - not read
-   * - 160 um, regions by rows, chains round the macros
+   * - 160 um, regions by bands, chains round the macros
      - 45
      - 0
      - 3
