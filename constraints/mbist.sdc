@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] clock_window.tcl]
 
 # MODE
 # Functional clocks and resets pass the test muxes, and no clock gate is forced open.

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] clocks.tcl]
+# No clock window: in shift every register runs on tck through the test clock muxes, so no path
+# runs between clk_core and clk_cfg.
 
 # MODE
 # Every register runs on tck through the test clock muxes. scan_en stays free, so that shift and

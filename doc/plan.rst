@@ -540,6 +540,54 @@ interrupt status, so a clk_cfg edge always sees it.
 The tck crossings (TAP to MBIST and back) use synchronizers with a handshake, and the MBIST mask is
 stable before its start pulse.
 
+Window between clk_cfg and clk_core
+-----------------------------------
+
+The chip makes ``clk_cfg`` with a divider flop of its own and balances two trees to the block's
+pins: one behind that flop and one straight from the clk_core source. The block asks the chip to
+hold the rising edge of ``clk_cfg`` at its pin within 0.5 ns before to 0.5 ns after the matching
+``clk_core`` edge, at every corner, and its constraints time every path between the two clocks
+against that window.
+
+The window is derived from the kit's Liberty (sg13g2_stdcell, the three sign-off corners, rising
+output, at the table point of 0.0966 ns input slew):
+
+.. list-table:: Divider flop and balancing buffer, delay in ns
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - sg13g2_dfrbp_2, CLK to Q, 46.8 fF
+     - 0.504
+     - 0.336
+     - 0.228
+   * - sg13g2_buf_4, A to X, 93.6 fF
+     - 0.273
+     - 0.189
+     - 0.136
+
+- A chip that does not balance the divider at all delivers ``clk_cfg`` late by the flop's
+  clock-to-output: 0.23 to 0.50 ns over the corners, at the edge of the window.
+- A chip that balances the undivided branch with buffers at the typical corner leaves the difference
+  in how the flop and the buffers scale: the flop's delay rises by 1.50 times from typical to slow
+  and the buffer's by 1.44 times, which leaves 0.02 ns at slow; at fast (0.68 and 0.72 times) it is
+  0.01 ns the other way.
+- Two trees of different size, balanced at one corner, drift apart at the others. This block's own
+  pair (clk_cfg behind a buffer chain, balanced on the mean latency at the slow corner) drifts by up
+  to 0.09 ns over the corners (integration notes, "clk_cfg and clk_core").
+- On-chip variation: 5% late on one branch and 5% early on the other, over a chip-level insertion
+  of about 2 ns to the pins, gives up to 0.2 ns.
+
+A balanced chip thus needs about 0.02 + 0.09 + 0.2 = 0.31 ns and an unbalanced one up to 0.50 ns,
+so the window is 0.5 ns on either side. In the constraints (func and mbist, where both clocks run
+their registers) it is an uncertainty between the two clocks in both directions, which replaces the
+capture clock's own value: 0.55 ns for hold and removal, 0.84 ns for setup and recovery into
+clk_core and 1.18 ns into clk_cfg. Paths inside one clock keep their own values. The shift mode has
+no window, because every register then runs on tck.
+
 Clock trees
 -----------
 

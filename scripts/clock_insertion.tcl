@@ -115,16 +115,57 @@ foreach clock {clk_core clk_cfg tck} {
     }
 }
 # BETWEEN CLK_CORE AND CLK_CFG
-# Worst slack of the paths between the two synchronous clocks, which bounds the skew that the chip
-# may add between their pins.
+# Worst slack of each class of path between the two synchronous clocks, with the clock window of the
+# constraints applied: reset catches (recovery and removal at a register's reset or set pin), writes
+# of the register file into the core, and status of the core into the register file. Each path that
+# misses goes into the report with its start and end. Paths inside one clock follow for comparison.
+proc path_class {from end_pin} {
+    if {[regexp {/(RESET_B|SET_B)$} $end_pin]} { return "reset catches" }
+    if {$from eq "clk_cfg"} { return "register writes into the core" }
+    return "status into the register file"
+}
+set classes {}
+set misses {}
 foreach {from to} {clk_core clk_cfg clk_cfg clk_core} {
+    foreach side {max min} {
+        set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+            -group_path_count 1000000 -endpoint_path_count 1]
+        if {![llength $ends]} { error "$corner: no path from $from to $to" }
+        foreach end $ends {
+            set end_pin [get_full_name [get_property $end endpoint]]
+            set start_pin [get_full_name [get_property $end startpoint]]
+            set slack [get_property $end slack]
+            set key [list [path_class $from $end_pin] $from $to [expr {$side eq "max" ? "setup" : "hold"}]]
+            if {![dict exists $classes $key] || $slack < [lindex [dict get $classes $key] 0]} {
+                dict set classes $key [list $slack [expr {[dict exists $classes $key] ? [lindex [dict get $classes $key] 1] : 0}]]
+            }
+            if {$slack < 0} {
+                dict set classes $key [lreplace [dict get $classes $key] 1 1 [expr {[lindex [dict get $classes $key] 1] + 1}]]
+                lappend misses [format "%s %-5s %8.3f %s -> %s" $corner [lindex $key 3] $slack $start_pin $end_pin]
+            }
+        }
+    }
+}
+foreach key [lsort [dict keys $classes]] {
+    lassign $key class from to check
+    lassign [dict get $classes $key] slack count
+    set line [format "%s %s to %s, %s: %s slack %.3f ns, %d ends below zero" $corner $from $to $class $check \
+        $slack $count]
+    puts $line
+    puts $report $line
+}
+foreach line $misses {
+    puts $report "miss: $line"
+}
+foreach clock {clk_core clk_cfg} {
     set slacks {}
     foreach side {max min} {
-        set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side -group_path_count 1]
-        if {![llength $ends]} { error "$corner: no path from $from to $to" }
-        lappend slacks [get_property [lindex $ends 0] slack]
+        # one path for each path group (the clock's and the asynchronous one): the least of them
+        set ends [find_timing_paths -from [get_clocks $clock] -to [get_clocks $clock] -path_delay $side -group_path_count 1]
+        if {![llength $ends]} { error "$corner: no path from $clock to $clock" }
+        lappend slacks [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
     }
-    set line [format "%s %s to %s: setup slack %.3f ns, hold slack %.3f ns" $corner $from $to {*}$slacks]
+    set line [format "%s %s to %s: setup slack %.3f ns, hold slack %.3f ns" $corner $clock $clock {*}$slacks]
     puts $line
     puts $report $line
 }
