@@ -5,6 +5,7 @@ include tools/tools.mk
 
 FLOW_BUILD ?= build/flow
 SDC ?= constraints/func.sdc
+SYNTH_SDC ?= constraints/synth.sdc
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(wildcard rtl/*.sv))
 NETLIST := $(FLOW_BUILD)/synth/hsdsch_enc.v
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -30,7 +31,7 @@ $(FLOW_BUILD)/synth.sum: flow-force
 $(NETLIST): $(FLOW_BUILD)/synth.sum
 	@mkdir -p $(FLOW_BUILD)/synth
 	@printf '%s\n' $(abspath $(RTL_FILES)) > $(FLOW_BUILD)/synth/files.f
-	$(call synthesize,$(FLOW_BUILD)/synth,$(SDC),$(FLOW_BUILD)/synth/files.f,$@)
+	$(call synthesize,$(FLOW_BUILD)/synth,$(SYNTH_SDC),$(FLOW_BUILD)/synth/files.f,$@)
 
 synth: $(NETLIST)
 

@@ -120,7 +120,7 @@ proc net_pins {} {
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 
 proc repair_routed {name} {
-    global build routed_hold_margin repair_margin antenna_diode antenna_margin \
+    global build routed_hold_margin routed_setup_margin repair_margin antenna_diode antenna_margin \
         route_threads route_bottom route_top route_iterations hold_repair_options
     set block [ord::get_db_block]
     set cells_before [cell_states]
@@ -128,7 +128,7 @@ proc repair_routed {name} {
 
     global_route -start_incremental
     repair_design -slew_margin $repair_margin -cap_margin $repair_margin
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $routed_setup_margin
     repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
 
     set held {}

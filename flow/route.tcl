@@ -23,7 +23,7 @@ report_corners global_route
 # inner corner can take detours that detailed routing does not, and hold repair on them once added
 # 7,700 needless delay cells.
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $routed_setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

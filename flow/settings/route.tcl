@@ -15,6 +15,9 @@ set congestion_iterations 100
 # REPAIR
 # Sign-off extracts the slow corner with about 11% more capacitance than the router.
 set repair_margin 20           ;# percent of the slew and load limits
+# Setup repair on global and detailed routes works on paths below the slow-corner target of +1.0 ns;
+# detailed routes took up to 0.5 ns from paths that the tree stage had left at +1.4 ns.
+set routed_setup_margin 1.0    ;# ns
 
 # ANTENNAS
 set antenna_diode sg13g2_antennanp
