@@ -45,9 +45,9 @@ ci: model mutants ci-flow equiv equiv-case early check-floorplan check-floorplan
 
 # FULL SIGN-OFF
 # The routed layout and its GDS, the sign-off run, the own checks on the routed netlist, the final
-# layout and the run's IR results, the hand-off views and the list of hold cells. The own checks run
-# whatever the verdict, and a failure of either fails the target. SIGNOFF_ARGS=--record writes
-# runs/signoff.csv anew.
+# layout and the run's IR results, the hand-off views, the list of hold cells and the paths between
+# clk_core and clk_cfg with the clock window. The own checks run whatever the verdict, and a failure
+# of either fails the target. SIGNOFF_ARGS=--record writes runs/signoff.csv anew.
 signoff: gds
 	status=0; signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) netlist-checks netlist-check-cases CHECK_NETLIST=$(FLOW_BUILD)/final/hsdsch_enc.v || status=1; \
@@ -57,6 +57,7 @@ signoff: gds
 	$(MAKE) views views-case || status=1; \
 	$(MAKE) hold-classes || status=1; \
 	$(MAKE) clock-load || status=1; \
+	$(MAKE) clock-insertion clock-insertion-case || status=1; \
 	exit $$status
 
 clean:

@@ -191,7 +191,7 @@ CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TAP_GRID = $(shell sed -n 's/^set \(topmetal1_width\|topmetal1_spacing\|tap_offset\) \([0-9.]*\).*/\2/p' \
     flow/settings/pdn.tcl)
 
-.PHONY: cell-breakdown gated-share clock-insertion tap-currents
+.PHONY: cell-breakdown gated-share clock-insertion clock-insertion-case tap-currents
 
 cell-breakdown:
 	@mkdir -p $(MEASURE_DIR)
@@ -203,18 +203,35 @@ gated-share:
 	@mkdir -p $(MEASURE_DIR)
 	python3 scripts/gated_share.py $(CHECK_NETLIST) --liberty $(CELL_LIBERTY) --report $(MEASURE_DIR)/gated_share.txt
 
-# $(call insertion,CORNER) measures one corner in a session of its own.
+# $(call insertion,CORNER[,DIR]) measures one corner in a session of its own.
 define insertion
 	INSERTION_CORNER=$(1) INSERTION_ODB=$(INSERTION_ODB) INSERTION_SPEF=$(SPEF_DIR)/$(1).spef INSERTION_SDC=$(SDC) \
-	    INSERTION_REPORT=$(MEASURE_DIR)/insertion_$(1).txt \
-	    $(call layout,scripts/clock_insertion.tcl,$(MEASURE_DIR)/insertion_$(1).log,$(MEASURE_DIR)/insertion_$(1).txt)
-	@cat $(MEASURE_DIR)/insertion_$(1).txt
+	    INSERTION_REPORT=$(or $(2),$(MEASURE_DIR))/insertion_$(1).txt \
+	    $(call layout,scripts/clock_insertion.tcl,$(or $(2),$(MEASURE_DIR))/insertion_$(1).log,$(or $(2),$(MEASURE_DIR))/insertion_$(1).txt)
+	@grep -v '^miss:' $(or $(2),$(MEASURE_DIR))/insertion_$(1).txt
 
 endef
 
+# Every class of path between clk_core and clk_cfg must reach 0 or better with the clock window of
+# the constraints, at every corner. The case widens the window to 1.5 ns at the fast corner and
+# passes only if the check then fails.
 clock-insertion:
 	@mkdir -p $(MEASURE_DIR)
 	$(foreach corner,$(CORNERS),$(call insertion,$(corner)))
+	@status=0; for corner in $(CORNERS); do \
+	    grep -q '^PASS clock window' $(MEASURE_DIR)/insertion_$$corner.txt || { echo "FAIL clock-insertion: $$corner"; status=1; }; \
+	done; exit $$status
+
+clock-insertion-case:
+	@mkdir -p $(MEASURE_DIR)/case
+	printf '%s\n' 'set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_cfg] -hold 1.55' \
+	    'set_clock_uncertainty -from [get_clocks clk_cfg] -to [get_clocks clk_core] -hold 1.55' \
+	    > $(MEASURE_DIR)/case/wide_window.sdc
+	INSERTION_CASE_SDC=$(MEASURE_DIR)/case/wide_window.sdc \
+	    $(call insertion,fast_1p32V_m40C,$(MEASURE_DIR)/case)
+	@if grep -q '^FAIL clock window' $(MEASURE_DIR)/case/insertion_fast_1p32V_m40C.txt; then \
+	    echo "PASS clock-insertion-case: a 1.5 ns window fails the check"; \
+	else echo "FAIL clock-insertion-case: a 1.5 ns window passed"; exit 1; fi
 
 tap-currents:
 	@mkdir -p $(MEASURE_DIR)

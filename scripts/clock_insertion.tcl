@@ -15,6 +15,10 @@ read_db $::env(INSERTION_ODB)
 read_spef $::env(INSERTION_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(INSERTION_SDC)
+# a case file read after the constraints, which widens the window to show that the check fails
+if {[info exists ::env(INSERTION_CASE_SDC)]} {
+    read_sdc $::env(INSERTION_CASE_SDC)
+}
 
 # Latency of the rising edge at a register's clock pin, midway between the early and late arrival,
 # so that the 5% derates cancel. A register clocked through an inverter sees the source's falling
@@ -116,11 +120,13 @@ foreach clock {clk_core clk_cfg tck} {
 }
 # BETWEEN CLK_CORE AND CLK_CFG
 # Worst slack of each class of path between the two synchronous clocks, with the clock window of the
-# constraints applied: reset catches (recovery and removal at a register's reset or set pin), writes
-# of the register file into the core, and status of the core into the register file. Each path that
+# constraints applied: reset catches (recovery and removal at a register's reset or set pin), scan
+# links (a chain's step into a scan flop's SCD pin, which the functional modes time too), writes of
+# the register file into the core, and status of the core into the register file. Each path that
 # misses goes into the report with its start and end. Paths inside one clock follow for comparison.
 proc path_class {from end_pin} {
     if {[regexp {/(RESET_B|SET_B)$} $end_pin]} { return "reset catches" }
+    if {[regexp {/SCD$} $end_pin]} { return "scan links" }
     if {$from eq "clk_cfg"} { return "register writes into the core" }
     return "status into the register file"
 }
@@ -169,6 +175,11 @@ foreach clock {clk_core clk_cfg} {
     puts $line
     puts $report $line
 }
+
+set verdict [expr {[llength $misses] ? "FAIL clock window: $corner, [llength $misses] path ends below zero" \
+    : "PASS clock window: $corner, every class between clk_core and clk_cfg at 0 or better"}]
+puts $verdict
+puts $report $verdict
 
 if {[llength $untimed]} {
     set line "$corner: no timed path at [join $untimed {, }]"

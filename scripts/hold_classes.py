@@ -14,9 +14,24 @@ MACRO = re.compile(r"u_macro/([AB])_(DIN|BM|ADDR|MEN|WEN|REN|BIST_\w+)\[?")
 TIE = 0.002   # ns within which two modes time the same path
 
 
+def window_class(row):
+    """Paths between clk_core and clk_cfg, which the clock window of the constraints times, form
+    classes of their own."""
+    end = row["end"]
+    if re.search(r"/(RESET_B|SET_B)$", end):
+        return "clock window: reset catches"
+    if re.search(r"/SCD$", end):
+        return "clock window: scan links"
+    if row["start_clock"] == "clk_cfg":
+        return "clock window: register writes into the core"
+    return "clock window: status into the register file"
+
+
 def path_class(row):
     start, end = row["start"], row["end"]
     clocks = {row["start_clock"], row["end_clock"]}
+    if clocks == {"clk_core", "clk_cfg"}:
+        return window_class(row)
     macro = MACRO.search(end)
     if macro:
         kind = macro.group(2)
@@ -31,8 +46,6 @@ def path_class(row):
         return "scan shift Q to SI"
     if "tck" in clocks and len(clocks) > 1:
         return "tck crossing"
-    if clocks == {"clk_core", "clk_cfg"}:
-        return "clk_core and clk_cfg"
     return "register to register"
 
 
