@@ -586,7 +586,10 @@ so the window is 0.5 ns on either side. In the constraints (func and mbist, wher
 their registers) it is an uncertainty between the two clocks in both directions, which replaces the
 capture clock's own value: 0.55 ns for hold and removal, 0.84 ns for setup and recovery into
 clk_core and 1.18 ns into clk_cfg. Paths inside one clock keep their own values. The shift mode has
-no window, because every register then runs on tck.
+no window, because every register then runs on tck. Synthesis reads the functional constraints
+without the window (``constraints/synth.sdc``): the window moves only hold, which synthesis does not
+repair, and setup on paths between the clocks that keep 5 ns of slack or more, and with it
+synthesis remapped the whole netlist (run record "Clock window between clk_cfg and clk_core").
 
 Clock trees
 -----------
