@@ -13,10 +13,79 @@ FOLDER holds the routed DEF, GDS, database and netlist of one layout. The deck s
 rules into six scripts, and each runs flat on one core. On this block the well rules and LU.c, LU.c1
 take about 2 h 25 min each, so a run lasts about three hours.
 
-Release layout
---------------
+Release 1.2 layout
+------------------
 
-The run on the release layout ended with no marker. Its folder held the routed files of the release
+The run on the release 1.2 layout ended with no marker on any of the 862 rules. Its folder held the
+routed files of trial 3 of the record "Clock window between clk_cfg and clk_core", which the
+release run of 614ec37 then rebuilt: the same routed DEF (SHA-256 ``bc71f6f9...``), and a GDS that
+differs only in the structures' date stamps (KLayout's ``strmcmp`` finds no difference). It ran
+from 07:57 to 11:20 on 21 December (3 h 23 min, 12,154 s in the command's report), beside the
+release run for most of that time. From its output:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 12154 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
+                 RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules; markers in build/signoff/drc_extra/drc
+   gds/wires: 0 shapes of the database are missing from the GDS
+   gds/cells: 0 cells differ between the GDS and the database
+
+The command ends a run of one group with "SIGNOFF PARTIAL (not signed off)", since it ran only
+``drc``; the release's verdict is the release run's. Each script's marker database holds no item.
+Times, from the scripts' logs (the layout was read and held to the database first, 32 min):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Rules
+     - Script
+     - Started
+     - Time
+     - Markers
+   * - NW and the other well rules
+     - extra0
+     - 08:29
+     - 2 h 50 min
+     - 0
+   * - LU.a
+     - extra1
+     - 08:29
+     - 26 min
+     - 0
+   * - LU.d
+     - extra2
+     - 08:29
+     - 39 min
+     - 0
+   * - LU.d1
+     - extra3
+     - 09:28
+     - 47 min
+     - 0
+   * - LU.c, LU.c1
+     - extra4
+     - 08:29
+     - 2 h 46 min
+     - 0
+   * - metal, via, slot and metal fill rules
+     - extra5
+     - 09:35
+     - 37 min
+     - 0
+   * - main rules (front end, back end, wells)
+     - front, back, wells
+     - 08:55, 09:08, 09:17
+     - 22, 20, 18 min
+     - 0
+
+Release 1.0 layout
+------------------
+
+The run on the release 1.0 layout ended with no marker. Its folder held the routed files of the release
 run (DEF SHA-256 904e63de...), and it ran from 21:53 on 20 December to 00:49 with four scripts at a time. Before the
 rules, the command read the layout and held the GDS to the database (27 minutes). From its output:
 
