@@ -178,3 +178,69 @@ because its full run was stopped.
      - 87,820
      - 1.646
      - Release 1.1
+   * - Clock window, trial 1: window in every constraint file
+     - routed, flow timing
+     - +0.911
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 4
+     - 89,523
+     - 1.667
+     - Clock window between clk_cfg and clk_core
+   * - Clock window, trial 2: as 1, setup repair on routes to +1.0 ns
+     - routed, flow timing
+     - +1.520
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 4
+     - 90,057
+     - 1.672
+     - Clock window between clk_cfg and clk_core
+   * - Clock window, trial 3: as 2, synthesis without the window
+     - routed, flow timing
+     - +1.548
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 4
+     - 90,657
+     - 1.666
+     - Clock window between clk_cfg and clk_core
+   * - Release 1.1 layout with the window
+     - sign-off parasitics, own timing of the classes between the clocks
+     - +1.850
+     - 0
+     - -0.390
+     - 0
+     - 0
+     - 4
+     - 87,820
+     - 1.646
+     - Clock window between clk_cfg and clk_core
+   * - DRC with the extra rules, release 1.2 layout
+     - extra-rules DRC
+     -
+     -
+     -
+     -
+     - 0 of 862 rules
+     - 4
+     - 90,657
+     - 1.666
+     - DRC with the kit's extra rules
+   * - 614ec37, release 1.2
+     - release, SIGNOFF PASS
+     - +1.691
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 4
+     - 90,657
+     - 1.666
+     - Release 1.2
