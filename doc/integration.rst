@@ -8,11 +8,11 @@ spreader. The block takes transport blocks from the MAC-hs buffer across the die
 sends symbols to the spreader from the notch's south edge, and is fed from the chip's TopMetal2
 grid through six taps per rail.
 
-Unless a table names another source, the figures below are from the layout of release 1.1 (commit
-f2309ae) and its release run (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, run
-record "Release 1.1"), which passed in every mode and corner. The tables marked with a ``make`` target were measured
-on that layout's routed database, with the run's extracted parasitics, and are taken again the same
-way on each new layout.
+Unless a table names another source, the figures below are from the layout of release 1.2 (commit
+614ec37) and its release run (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, run
+record "Release 1.2"), which passed in every mode and corner. The tables marked with a ``make``
+target were measured on that layout's routed database, with the run's extracted parasitics, and are
+taken again the same way on each new layout.
 
 Clocks
 ======
@@ -61,19 +61,19 @@ derates cancel, in ns from the clock's edge at its pin.
      - fast_1p32V_m40C
    * - ``clk_core``
      - 15,530
-     - 3.239
-     - 2.086
-     - 1.414
+     - 3.114
+     - 2.021
+     - 1.387
    * - ``clk_cfg``
      - 96
-     - 3.208
-     - 1.997
-     - 1.357
+     - 3.185
+     - 1.985
+     - 1.352
    * - ``tck``
      - 85
-     - 2.752
-     - 1.715
-     - 1.157
+     - 3.089
+     - 1.921
+     - 1.287
 
 .. list-table:: Arrival at the port registers, minimum / mean / maximum (``make clock-insertion``)
    :header-rows: 1
@@ -88,32 +88,32 @@ derates cancel, in ns from the clock's edge at its pin.
    * - ``clk_core``
      - ingress
      - 73
-     - 3.221 / 3.229 / 3.250
-     - 2.079 / 2.089 / 2.095
-     - 1.409 / 1.420 / 1.430
+     - 3.097 / 3.113 / 3.131
+     - 2.014 / 2.024 / 2.030
+     - 1.385 / 1.391 / 1.395
    * - ``clk_core``
      - egress
      - 86
-     - 3.185 / 3.209 / 3.236
-     - 2.059 / 2.073 / 2.087
-     - 1.401 / 1.409 / 1.416
+     - 3.037 / 3.088 / 3.096
+     - 1.981 / 2.014 / 2.021
+     - 1.374 / 1.396 / 1.402
    * - ``clk_cfg``
      - AXI4-Lite
      - 87
-     - 3.204 / 3.208 / 3.212
-     - 1.995 / 1.997 / 2.000
-     - 1.356 / 1.357 / 1.360
+     - 3.182 / 3.184 / 3.188
+     - 1.983 / 1.985 / 1.987
+     - 1.349 / 1.351 / 1.353
    * - ``tck``
      - TAP
      - 10
-     - 2.745 / 2.750 / 2.754
-     - 1.709 / 1.715 / 1.741
-     - 1.152 / 1.155 / 1.158
+     - 3.050 / 3.088 / 3.096
+     - 1.921 / 1.923 / 1.928
+     - 1.281 / 1.287 / 1.290
 
 Both tables come from ``make clock-insertion INSERTION_ODB=... SPEF_DIR=...`` (script
 ``scripts/clock_insertion.tcl``), one corner per session, which reads the routed database, the
 sign-off run's SPEF of that corner and ``constraints/func.sdc`` with the clock trees built. The
-port registers lie within 0.06 ns of their clock's mean, which the sign-off run's timing of the
+port registers lie within 0.08 ns of their clock's mean, which the sign-off run's timing of the
 budgets already includes. Sixteen AXI4-Lite inputs reach no register (``cfg_awaddr[1:0]``,
 ``cfg_araddr[1:0]``, ``cfg_wdata[31:30]`` and ``cfg_wdata[15:6]``), as the register map ignores them.
 
@@ -121,56 +121,113 @@ clk_cfg and clk_core
 --------------------
 
 The chip divides ``clk_cfg`` from ``clk_core``, and a rising edge of ``clk_cfg`` comes with every
-second rising edge of ``clk_core``. The block times the two as one synchronous pair and takes their
-edges as aligned at the pins, since the divider lies outside it. Inside the block, ``clk_cfg``
-would reach its registers about 2 ns before ``clk_core`` reaches its own, because its tree is small.
-The clock-tree stage therefore puts a chain of sg13g2_buf_4 between the ``clk_cfg`` port and its
-test clock mux until the mean latencies agree within half a buffer (0.06 ns) at the slow corner. On
-this layout the chain has 19 buffers (flow log of the clock-tree stage: mean latency 3.288 ns
-against 3.346 ns of ``clk_core``, on placement parasitics). On the routed layout the ``clk_cfg``
-mean comes before the ``clk_core`` mean by 0.031 ns (slow), 0.089 ns (typical) and 0.057 ns
-(fast).
+second rising edge of ``clk_core``. The block times the two as one synchronous pair. Inside the
+block, ``clk_cfg`` would reach its registers about 2 ns before ``clk_core`` reaches its own, because
+its tree is small. The clock-tree stage therefore puts a chain of sg13g2_buf_4 between the
+``clk_cfg`` port and its test clock mux until the mean latencies agree within half a buffer
+(0.06 ns) at the slow corner. On this layout the chain has 19 buffers (flow log of the clock-tree
+stage: mean latency 3.269 ns against 3.281 ns of ``clk_core``, on placement parasitics). On the
+routed layout the ``clk_cfg`` mean comes 0.071 ns after the ``clk_core`` mean at the slow corner,
+and 0.036 ns (typical) and 0.035 ns (fast) before it.
 
-The skew that the chip adds between the two pins eats into the slack of the paths between the
-clocks. Their worst slack, with uncertainty and derates:
+**Requirement on the chip.** The rising edge of ``clk_cfg`` must reach its pin no earlier than
+0.5 ns before and no later than 0.5 ns after the matching ``clk_core`` edge reaches its own pin, at
+every corner. The specification derives this window ("Window between clk_cfg and clk_core") from a
+divider flop's clock-to-output in the kit's Liberty and the balance that a chip-level tree reaches
+between a divided and an undivided branch. The block's constraints hold it in the func and mbist
+modes as an uncertainty between the two clocks (0.55 ns for hold and removal, 0.84 ns for setup and
+recovery into ``clk_core``, 1.18 ns into ``clk_cfg``), and the SDC views carry it. The shift mode
+has no window, since every register then runs on ``tck``.
 
-.. list-table:: Paths between clk_core and clk_cfg, worst slack in ns (``make clock-insertion``)
+With the window applied, every class of path between the two clocks has this worst slack, with
+uncertainty and derates:
+
+.. list-table:: Paths between clk_core and clk_cfg with the window, worst slack in ns (``make clock-insertion``)
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 40 12 16 16 16
 
    * - Paths
      - Check
      - slow_1p08V_125C
      - typ_1p20V_25C
      - fast_1p32V_m40C
-   * - ``clk_core`` to ``clk_cfg``
+   * - Register writes into the core, ``clk_cfg`` to ``clk_core``
      - setup
-     - 9.393
-     - 9.824
-     - 10.114
-   * - ``clk_core`` to ``clk_cfg``
+     - +3.785
+     - +6.404
+     - +7.800
+   * - Register writes into the core, ``clk_cfg`` to ``clk_core``
      - hold
-     - 0.453
-     - 0.299
-     - 0.163
-   * - ``clk_cfg`` to ``clk_core``
+     - +1.549
+     - +0.611
+     - +0.166
+   * - Status into the register file, ``clk_core`` to ``clk_cfg``
      - setup
-     - 5.636
-     - 7.727
-     - 8.838
-   * - ``clk_cfg`` to ``clk_core``
+     - +6.027
+     - +7.590
+     - +8.502
+   * - Status into the register file, ``clk_core`` to ``clk_cfg``
      - hold
-     - 1.208
-     - 0.658
-     - 0.401
+     - +0.808
+     - +0.370
+     - +0.068
+   * - Reset catches, ``clk_core`` to ``clk_cfg``
+     - recovery
+     - +4.754
+     - +6.685
+     - +7.796
+   * - Reset catches, ``clk_core`` to ``clk_cfg``
+     - removal
+     - +3.703
+     - +2.188
+     - +1.310
+   * - Scan links, ``clk_cfg`` to ``clk_core``
+     - setup
+     - +6.403
+     - +8.132
+     - +9.046
+   * - Scan links, ``clk_cfg`` to ``clk_core``
+     - hold
+     - +2.217
+     - +0.971
+     - +0.378
+   * - Scan links, ``clk_core`` to ``clk_cfg``
+     - setup
+     - +6.785
+     - +8.093
+     - +8.882
+   * - Scan links, ``clk_core`` to ``clk_cfg``
+     - hold
+     - +1.658
+     - +0.772
+     - +0.249
+   * - Inside ``clk_core``, for comparison
+     - setup
+     - +1.689
+     - +3.860
+     - +4.461
+   * - Inside ``clk_core``, for comparison
+     - hold
+     - +0.266
+     - +0.158
+     - +0.081
+   * - Inside ``clk_cfg``, for comparison
+     - setup
+     - +7.603
+     - +9.338
+     - +10.335
+   * - Inside ``clk_cfg``, for comparison
+     - hold
+     - +0.327
+     - +0.178
+     - +0.087
 
-The rising edge of ``clk_cfg`` must therefore reach its pin no more than 0.40 ns before and no more
-than 0.16 ns after the matching ``clk_core`` edge reaches its own pin, in every corner. Both limits
-come from hold at the fast corner. The limit after is set by a removal check, from the core reset
-synchronizer's output (``u_clk_rst.u_core_reset_sync.q``) to the first stage of its copy in the
-``clk_cfg`` domain (``u_cfg_regs.u_core_reset_catch.meta``). In release 1.0 this limit was 1.9 ns,
-and the flow repairs hold only against aligned pins, so a chip that skews the two pins by more
-than 0.16 ns in that direction must be timed with its own skew.
+The table comes from ``make clock-insertion`` (script ``scripts/clock_insertion.tcl``), which fails
+if any class is below zero. Reset catches are the removal checks from the core reset synchronizer
+to its copy in the ``clk_cfg`` domain; scan links are chain steps between the two clocks' flops,
+which the functional modes time at the SCD pin. Hold cells that the window added are counted as
+classes of their own by ``make hold-classes`` (run record "Clock window between clk_cfg and
+clk_core").
 
 tck
 ---
@@ -270,69 +327,69 @@ puts ideal sources at these twelve points.
    * - VDD
      - (828.44, 30.00)
      - south, W/6
-     - 4.39
-     - 5.48
+     - 4.32
+     - 5.39
    * - VDD
      - (2,495.32, 30.00)
      - south, W/2
-     - 13.82
-     - 17.27
+     - 13.87
+     - 17.34
    * - VDD
      - (4,162.20, 30.00)
      - south, 5W/6
-     - 16.31
-     - 20.39
+     - 16.29
+     - 20.36
    * - VDD
      - (1,245.16, 555.66)
      - west leg, H/6
-     - 15.60
-     - 19.51
+     - 15.45
+     - 19.31
    * - VDD
      - (1,245.16, 1,666.98)
      - west leg, H/2
-     - 20.57
-     - 25.71
+     - 20.40
+     - 25.50
    * - VDD
      - (1,245.16, 2,778.30)
      - west leg, 5H/6
-     - 17.40
-     - 21.75
+     - 17.24
+     - 21.55
    * - VSS
      - (838.44, 30.00)
      - south, W/6
-     - 4.59
-     - 5.74
+     - 4.52
+     - 5.65
    * - VSS
      - (2,505.32, 30.00)
      - south, W/2
      - 15.43
-     - 19.28
+     - 19.29
    * - VSS
      - (4,172.20, 30.00)
      - south, 5W/6
-     - 16.06
-     - 20.08
+     - 16.03
+     - 20.03
    * - VSS
      - (1,255.16, 555.66)
      - west leg, H/6
-     - 14.32
-     - 17.90
+     - 14.19
+     - 17.74
    * - VSS
      - (1,255.16, 1,666.98)
      - west leg, H/2
-     - 21.44
-     - 26.81
+     - 21.29
+     - 26.61
    * - VSS
      - (1,255.16, 2,778.30)
      - west leg, 5H/6
-     - 16.24
-     - 20.30
+     - 16.10
+     - 20.12
 
 ``make tap-currents`` (``scripts/tap_currents.py``) sums the branch currents that leave each tap's
 pad in the run's static IR analysis (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``) at the
-virus power of 105.7 mW (typical corner, the virus window of the bench run ``virus``). The pad is a
+virus power of 105.1 mW (typical corner, the virus window of the bench run ``virus``). The pad is a
 square of the strap's width (16 um) on the strap under the tap, where the analysis places its
-source. The six taps of each rail carry 88.1 mA, against the 88.3 mA of the analysis's load, and
+source. The six taps of each rail carry 87.6 mA, against the 87.5 mA of the analysis's load, and
 the script fails when a rail's sum misses the load by more than 2%. The column at 1.25 times the
 power scales the currents, because static drop and currents are linear in the load.
 
@@ -348,18 +405,18 @@ block and the chip together. On this layout the block's drop at that power is:
      - Left for the chip
      - Worst point
    * - VDD
-     - 0.678% (8.14 mV)
-     - 1.322% (15.86 mV)
-     - middle of the lower leg (3,066, 938)
+     - 0.685% (8.22 mV)
+     - 1.315% (15.78 mV)
+     - middle of the lower leg (3,056, 1,035)
    * - VSS
-     - 0.726% (8.71 mV)
-     - 1.274% (15.29 mV)
-     - middle of the lower leg (3,062, 949)
+     - 0.724% (8.69 mV)
+     - 1.276% (15.31 mV)
+     - middle of the lower leg (3,064, 1,032)
 
 The drop in the chip's TopMetal2 grid up to the taps adds to the block's, so the chip's share is
 what the block leaves of the 2%. Before the grid fix the block took 1.352% and 1.303% (run record
-"IR-drop fix round"), and in release 1.0 0.759% and 0.782%, at the clock entry on the west edge,
-where a TopMetal1 pair now stands.
+"IR-drop fix round"), in release 1.0 0.759% and 0.782%, at the clock entry on the west edge, where a
+TopMetal1 pair now stands, and in release 1.1 0.678% and 0.726%.
 
 Layers and the notch
 ====================
@@ -526,15 +583,16 @@ Not checked
 - Density and metal fill, which are the chip's (see above).
 - The release run checked the kit's 590 main rules, since the sign-off command leaves the extra
   rules off for designs of more than 10,000 cells. The 272 extra rules passed with no marker in a
-  run of their own on release 1.0's layout (run record "DRC with the kit's extra rules"), and were
-  not run on release 1.1's. The SRAM macros are black boxes in DRC and LVS.
+  run of their own on this layout, as on release 1.0's (run record "DRC with the kit's extra
+  rules"). The SRAM macros are black boxes in DRC and LVS.
 - The SRAMs have a fast view at -55 C only, which stands in for -40 C in the fast corner.
 - The slow and fast parasitics are the nominal extraction with its capacitance scaled by 1.12 and
   0.88, because the kit's extraction rules are nominal only.
 - The power comes from a simulation without cell delays, so glitch power is left out. The IR
   analysis is static, with ideal sources at the taps.
-- Hold at the fast corner has 47 ps of slack, in the shift mode from ``s_axis_tdata[9]`` into the
-  ingress buffer.
+- Hold at the fast corner has 67 ps of slack, in the shift mode from ``s_axis_tdata[11]`` into the
+  ingress buffer. In the func mode the least is 68 ps, on a status path into ``cfg_rdata`` with the
+  clock window applied.
 - The router's own check skips some of the LEF's LEF58_ENCLOSURE rules.
 - The crossings are checked for their structure. Pulse widths and the stability of the data behind
   a handshake are left to the testbench.
