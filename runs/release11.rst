@@ -103,7 +103,10 @@ Own checks of the same run:
 Against release 1.0
 ===================
 
-Release 1.0 is the release run of commit 69c3c12 (record "Release 1.0"). Release 1.0's clock wire,
+Release 1.0 is the release run of commit 69c3c12 (record "Release 1.0"). The shift-mode setup row
+below gives the setup checks alone; the sign-off command's figure, which also counts recovery and
+output checks, was +7.169 / +7.752 / +8.068 ns for release 1.1 (record "Release 1.2"). Release
+1.0's clock wire,
 clock load and detoured nets come from the clock detour check and ``make clock-load`` on its routed
 database, run in this release's working tree.
 
