@@ -576,12 +576,13 @@ output, at the table point of 0.0966 ns input slew):
   and the buffer's by 1.44 times, which leaves 0.02 ns at slow; at fast (0.68 and 0.72 times) it is
   0.01 ns the other way.
 - Two trees of different size, balanced at one corner, drift apart at the others. This block's own
-  pair (clk_cfg behind a buffer chain, balanced on the mean latency at the slow corner) drifts by up
-  to 0.09 ns over the corners (integration notes, "clk_cfg and clk_core").
+  pair (clk_cfg behind a buffer chain, balanced on the mean latency at the slow corner on placement
+  parasitics) ends 0.071 ns late at the slow corner and 0.036 ns early at the typical one once
+  routed, a spread of 0.11 ns (integration notes, "clk_cfg and clk_core").
 - On-chip variation: 5% late on one branch and 5% early on the other, over a chip-level insertion
   of about 2 ns to the pins, gives up to 0.2 ns.
 
-A balanced chip thus needs about 0.02 + 0.09 + 0.2 = 0.31 ns and an unbalanced one up to 0.50 ns,
+A balanced chip thus needs about 0.02 + 0.11 + 0.2 = 0.33 ns and an unbalanced one up to 0.50 ns,
 so the window is 0.5 ns on either side. In the constraints (func and mbist, where both clocks run
 their registers) it is an uncertainty between the two clocks in both directions, which replaces the
 capture clock's own value: 0.55 ns for hold and removal, 0.84 ns for setup and recovery into

@@ -12,7 +12,7 @@ Window and constraints
 The specification ("Window between clk_cfg and clk_core", under "Clocks, modes and resets")
 derives the window from the kit's Liberty: the divider flop sg13g2_dfrbp_2 has a clock-to-output of
 0.504, 0.336 and 0.228 ns at the slow, typical and fast corners, a chip that balances it with
-buffers keeps about 0.31 ns of error over the corners, and one that does not balance it is late by
+buffers keeps about 0.33 ns of error over the corners, and one that does not balance it is late by
 up to 0.50 ns. ``clk_cfg`` may reach its pin from 0.5 ns before to 0.5 ns after the matching
 ``clk_core`` edge, at every corner.
 
@@ -301,4 +301,4 @@ Not done
   modes by sign-off. The flow repairs hold in func and shift only.
 - The window's hold cells were not trimmed: the register writes keep 0.17 to 0.93 ns of hold slack
   at the fast corner through them.
-- No chip-level tree was built to confirm the derivation's 0.31 ns for a balanced divider.
+- No chip-level tree was built to confirm the derivation's 0.33 ns for a balanced divider.
