@@ -121,6 +121,30 @@ $(VIEWS_WORK)/compare_%.txt: $(VIEWS_DIR)/hsdsch_enc_%.lib $(VIEWS_WORK)/port_ti
 	    --tolerance-ps $(LIBERTY_TOLERANCE_PS) --listed $(LIBERTY_LISTED) > $@.new; \
 	    status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
+# TRACE OF ONE INPUT
+# make model-trace compares one input's arcs in the model with the block's own timing twice: with the
+# other inputs switching ideally, as the comparison above takes them, and with each of them at the
+# largest transition of the model's check tables. It prints both and each worst setup path.
+TRACE_PORT ?= cfg_awaddr[11]
+TRACE_CORNER ?= slow
+TRACE_DIR := $(VIEWS_WORK)/trace_$(TRACE_CORNER)
+
+.PHONY: model-trace
+model-trace: $(VIEWS_DIR)/hsdsch_enc_$(TRACE_CORNER).lib $(VIEW_SPEFS) $(VIEWS_DIR)/hsdsch_enc_func.sdc
+	@mkdir -p $(TRACE_DIR)
+	held=$$(python3 scripts/compare_liberty.py $(VIEWS_DIR)/hsdsch_enc_$(TRACE_CORNER).lib /dev/null \
+	    --largest-transition) || exit 1; \
+	for others in 0 $$held; do \
+	    VIEW_CORNER=$(TRACE_CORNER) PORT_TIMING=$(TRACE_DIR)/ports_$$others.txt PORT_TIMING_PORT='$(TRACE_PORT)' \
+	        PORT_TIMING_OTHERS=$$others $(LAYOUT) scripts/port_timing.tcl > $(TRACE_DIR)/ports_$$others.log 2>&1 \
+	        || { tail -20 $(TRACE_DIR)/ports_$$others.log; exit 1; }; \
+	    grep -h '^trace:' $(TRACE_DIR)/ports_$$others.log; \
+	    echo "model against the block, every other input at a transition of $$others ns:"; \
+	    python3 scripts/compare_liberty.py $(VIEWS_DIR)/hsdsch_enc_$(TRACE_CORNER).lib $(TRACE_DIR)/ports_$$others.txt \
+	        --tolerance-ps $(LIBERTY_TOLERANCE_PS) --ports '$(TRACE_PORT)' || exit 1; \
+	done
+	@echo "model-trace: paths in $(TRACE_DIR)/ports_*.log"
+
 # CASES
 # The comparison must fail on a model with one arc changed by 50 ps, the abstract's check on an
 # obstruction in the notch, and the constraints' check on a file that sources sign-off's SDC

@@ -2,6 +2,7 @@
 import argparse
 import bisect
 import fnmatch
+import glob
 import re
 import sys
 
@@ -13,6 +14,10 @@ parser.add_argument("--groups", nargs="*", default=["s_axis_*", "sym_*", "cfg_*"
                     help="port patterns of which some arc must be compared")
 parser.add_argument("--listed", nargs="*", default=[],
                     help="arcs ('PORT CLOCK ARC') whose difference is printed but does not fail")
+parser.add_argument("--ports", nargs="*", default=[],
+                    help="port names: compare only these ports' arcs, and print each difference")
+parser.add_argument("--largest-transition", action="store_true",
+                    help="print the largest constrained-pin transition of the model's check tables and stop")
 arguments = parser.parse_args()
 
 
@@ -133,6 +138,14 @@ CLOCK_ONLY = ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_c
 
 library = parse(open(arguments.model).read()).groups[0]
 templates = {group.names[0]: group for group in library.find("lu_table_template")}
+if arguments.largest_transition:
+    indices = [numbers(template.attributes[f"index_{axis}"][0]) for template in templates.values()
+               for axis in ("1", "2")
+               if template.attributes.get(f"variable_{axis}") == "constrained_pin_transition"]
+    if not indices:
+        sys.exit(f"compare: {arguments.model} has no table over the constrained pin's transition")
+    print(max(max(index) for index in indices))
+    sys.exit(0)
 cells = library.find("cell")
 if len(cells) != 1:
     sys.exit(f"compare: {arguments.model} holds {len(cells)} cells, not one")
@@ -184,6 +197,10 @@ if not block:
     sys.exit(f"compare: {arguments.port_timing} holds no arcs")
 
 # COMPARISON
+if arguments.ports:
+    model = {key: value for key, value in model.items() if key[0] in arguments.ports}
+    block = {key: value for key, value in block.items() if key[0] in arguments.ports}
+    arguments.groups = [glob.escape(port) for port in arguments.ports]
 failures = []
 largest = None
 for key in sorted(set(model) | set(block)):
@@ -202,6 +219,8 @@ for key in sorted(set(model) | set(block)):
         failures.append(f"FAIL {name}: the model has {model[key]:.4f} ns, the block no path")
         continue
     difference = (model[key] - block[key]) * 1000
+    if arguments.ports:
+        print(f"{name}: model {model[key]:.5f} ns, block {block[key]:.5f} ns, difference {difference:+.2f} ps")
     if largest is None or abs(difference) > abs(largest[1]):
         largest = (key, difference)
     if abs(difference) > arguments.tolerance_ps:

@@ -34,6 +34,28 @@ set clock_ports [lmap clock $clocks { get_full_name [get_property $clock sources
 set inputs [lmap port [all_inputs] { if {[get_full_name $port] in $clock_ports} continue; set port }]
 set input_names [lmap port $inputs { get_full_name $port }]
 set outputs [all_outputs]
+set timed_outputs $outputs
+
+# A trace of one input (make model-trace): PORT_TIMING_PORT names it, and PORT_TIMING_OTHERS gives
+# the transition in ns that every other input then carries. Only that input's arcs are written, and
+# its worst setup path for each edge is reported with the slews.
+set traced ""
+set others 0
+if {[info exists ::env(PORT_TIMING_PORT)] && $::env(PORT_TIMING_PORT) ne ""} {
+    set traced $::env(PORT_TIMING_PORT)
+    if {$traced ni $input_names} {
+        error "no input port '$traced' to trace"
+    }
+    if {[info exists ::env(PORT_TIMING_OTHERS)]} {
+        set others $::env(PORT_TIMING_OTHERS)
+    }
+    set held [lmap port $inputs { if {[get_full_name $port] eq $traced} continue; set port }]
+    if {$others != 0} {
+        set_input_transition $others $held
+    }
+    set inputs [get_ports $traced]
+    set timed_outputs {}
+}
 foreach clock $clocks {
     set_input_delay 0 -clock $clock -add_delay $inputs
     set_output_delay 0 -clock $clock -add_delay $outputs
@@ -73,6 +95,9 @@ proc keep {key value side} {
 }
 
 # INPUTS
+# The end of each edge's largest setup time, for the trace
+set worst_end [dict create]
+
 # Setup is the data arrival plus the setup time less the capturing clock's latency, and hold the
 # latency plus the hold time less the arrival, for paths whose event and register share a clock.
 # Recovery and removal at asynchronous pins count as setup and hold. The latency is taken from the
@@ -95,8 +120,11 @@ foreach port $inputs {
                 set arrival [$end data_arrival_time]
                 set latency [expr {[$end target_clk_arrival] - [$end target_clk_time]}]
                 if {$side eq "max"} {
-                    keep [list [get_full_name $port] $clock setup_$target $edge] \
-                        [ns [expr {$arrival + [$end margin] - $latency}]] max
+                    set setup [ns [expr {$arrival + [$end margin] - $latency}]]
+                    keep [list [get_full_name $port] $clock setup_$target $edge] $setup max
+                    if {![dict exists $worst_end $edge] || $setup > [lindex [dict get $worst_end $edge] 0]} {
+                        dict set worst_end $edge [list $setup [get_full_name [$end pin]]]
+                    }
                 } else {
                     keep [list [get_full_name $port] $clock hold_$target $edge] \
                         [ns [expr {$latency + [$end margin] - $arrival}]] max
@@ -108,7 +136,7 @@ foreach port $inputs {
 
 # OUTPUTS
 # Clock to output counts from the launching edge at the clock pin.
-foreach port $outputs {
+foreach port $timed_outputs {
     foreach edge {rise fall} {
         foreach side {max min} {
             set ends [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 100000 \
@@ -128,11 +156,21 @@ foreach port $outputs {
     }
 }
 
+if {$traced ne ""} {
+    dict for {edge worst} $worst_end {
+        lassign $worst setup end
+        puts "trace: $traced ($edge), every other input at a transition of $others ns: setup $setup ns at $end"
+        report_checks -${edge}_from $inputs -to $end -path_delay max -format full \
+            -fields {slew cap input_pins} -digits 5
+    }
+}
+
 set file [open $output w]
-puts $file [format "# corner %s, output load %s pF, derate early %s late %s, times in ns" \
-    $corner $load [dict get $derates early] [dict get $derates late]]
+puts $file [format "# corner %s, output load %s pF, derate early %s late %s, times in ns%s" \
+    $corner $load [dict get $derates early] [dict get $derates late] \
+    [expr {$traced eq "" ? "" : ", input $traced alone, the others at a transition of $others ns"}]]
 foreach key [lsort [dict keys $table]] {
     puts $file "[join $key] [dict get $table $key]"
 }
 close $file
-puts "port timing: [dict size $table] arcs of [llength $inputs] inputs and [llength $outputs] outputs"
+puts "port timing: [dict size $table] arcs of [llength $inputs] inputs and [llength $timed_outputs] outputs"
