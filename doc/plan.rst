@@ -668,7 +668,8 @@ while the lanes and both stages are busy. The bench checks the overlap through t
 run would see little more than half of the lane power and a fifth of the egress power.
 
 The data path touches a HARQ macro only when a 64-bit word is full or needed, at most about 0.19
-accesses a cycle for each stage. The requirement's load has one write and one read in every cycle.
+accesses a cycle for each stage. The requirement's load has one write and one read in every cycle
+for the eight macros together.
 From the typical-corner Liberty of RM_IHPSG13_1P_2048x64_c2_bm_bist, a write costs 155.37 pJ and a
 read 122.39 pJ on ``A_CLK``, so one of each per cycle at 88.32 MHz is
 
