@@ -554,6 +554,19 @@ hold uncertainty of 50 ps, so a model within it cannot move a hold check at the 
 the margin kept for clock variation. ``make views-case`` changes one arc of a model by 50 ps and
 passes only if the comparison then fails on that arc.
 
+The models' setup arcs at the inputs can be larger than the block's own timing. The model writer
+times each input's setup with every other input at the largest transition of its tables, 2.507 ns.
+Where two inputs meet in one gate, the timer keeps the worse of the two slews. In release 1.2 this
+adds 15.5 ps (slow), 13.7 ps (typical) and 12.1 ps (fast) to the setup of ``cfg_awaddr[11]``
+against ``clk_cfg``. The extra comes from the address-decoding gate that ``cfg_awaddr[11]`` shares
+with ``cfg_awaddr[10]``, on the paths that the clock window's hold cells lengthened. With every
+other input held at 2.507 ns, the block's own setup equals the model's to 0.01 ps at every corner
+(``make model-trace``, run record "Timing models against the block's port timing").
+
+The hold arcs agree with the block's own timing to within 0.01 ps. The clock-to-output arcs are up
+to 7.2 ps later (late arcs) and 4.2 ps earlier (early arcs) at the slow corner. Every difference
+thus lies on the chip's safe side. The cause of the clock-to-output spread was not traced.
+
 The constraints source a file of the sign-off install that finds, for each clock, the register
 nearest the mean clock arrival, which the port budgets count from. The hand-off SDC is written from
 a session that reads the final database with propagated clocks and every corner's parasitics, runs

@@ -217,7 +217,8 @@ The setup at the slow corner fell by 0.16 ns against release 1.1 on the same net
 whose timing repair reads the window, came out different, and so did everything after it. It stays
 0.69 ns over the target of +1.0 ns. The timing models' largest difference doubled, at
 ``cfg_awaddr[11]``'s setup against ``clk_cfg``, and stays within the 20 ps tolerance; its cause was
-not traced.
+not traced in this run. It was traced afterwards on this layout (run record "Timing models against
+the block's port timing").
 
 Not checked
 ===========

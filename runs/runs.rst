@@ -244,3 +244,14 @@ because its full run was stopped.
      - 90,657
      - 1.666
      - Release 1.2
+   * - 32fa23b, model trace on the release 1.2 layout
+     - views, one input traced
+     -
+     -
+     -
+     -
+     -
+     - 4
+     - 90,657
+     - 1.666
+     - Timing models against the block's port timing
