@@ -127,6 +127,16 @@ Not traced
 The clock-to-output arcs differ by a smaller amount, and always to the safe side. At the slow
 corner the late arcs are up to 7.2 ps later than the block's own timing and the early arcs up to
 4.2 ps earlier. At the fast corner the figures are 1.6 and 1.5 ps. Release 1.1 showed the same
-spread, with +7.7 ps at ``cfg_rdata[3]``. In a scratch session, every input and clock other than
-``clk_cfg`` was held at 2.507 ns, and ``cfg_rdata[6]``'s arcs did not move. Their cause was not
-traced.
+spread, with +7.7 ps at ``cfg_rdata[3]``. Scratch sessions on ``cfg_rdata[6]`` at the slow corner,
+outside ``make`` and without derates, showed the following:
+
+- The model's early arc equals the block's own clock-to-output at the model's first two load
+  points, 31.3 and 156 fF. At the 20 fF that the comparison adds, it is 1.8 ps earlier. That part is
+  the straight line between the two load points.
+- The model's late arc lies a constant 8.66 ps above the block's own timing at both load points and
+  at clock transitions of 0 and 0.174 ns. The block has one path to this output, and its early and
+  late times are equal.
+- None of these moved the arcs: holding every other input and clock at 2.507 ns, lifting the case
+  analysis of ``test_mode`` from the clock multiplexer, or loading every other output with 1.2 pF.
+
+The cause of the 8.66 ps was not traced.
