@@ -78,8 +78,11 @@ ns):
 The delay of the nor2 stays the same, but its output slew rises from 0.060 to 0.079 ns. Most of
 the 15.45 ps comes from the next two gates, 10.7 ps in the nand3 and 4.6 ps in the or3.
 
-Hold is not affected. The hold arcs of all inputs agree with the block's own timing to within 0.01
-ps at the slow and fast corners, with the other inputs switching ideally.
+Hold is not affected. The hold arcs of all 86 inputs agree with the block's own timing to within
+0.01 ps at all three corners, with the other inputs switching ideally. This comes from the views of
+the sign-off run of a5438ad below, compared with ``scripts/compare_liberty.py --ports`` given every
+input that has a hold arc, one corner at a time. The largest hold differences were +0.01 ps at
+``cfg_awaddr[4]`` (slow), ``cfg_araddr[7]`` (typical) and ``s_axis_tdata[5]`` (fast).
 
 At the slow corner, eleven other input setup arcs differ by more than 2 ps:
 
@@ -140,3 +143,23 @@ outside ``make`` and without derates, showed the following:
   analysis of ``test_mode`` from the clock multiplexer, or loading every other output with 1.2 pF.
 
 The cause of the 8.66 ps was not traced.
+
+Sign-off after the trace
+------------------------
+
+The trace changed ``scripts/port_timing.tcl``, ``scripts/compare_liberty.py`` and
+``flow/views.mk``, so the whole sign-off ran again. A clean checkout of a5438ad ran ``make signoff
+SIGNOFF_ARGS=--record CORES=8`` with an empty HOME, on a machine that had not built the block
+before:
+
+.. code-block:: text
+
+   SIGNOFF PASS hsdsch_enc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   build/flow/views/hsdsch_enc_slow.lib: 719 arcs compared, largest unlisted difference +15.5 ps at cfg_awaddr[11] setup_rising (rise) against clk_cfg, tolerance 20 ps: PASS
+   build/flow/views/hsdsch_enc_typ.lib: 719 arcs compared, largest unlisted difference +13.7 ps at cfg_awaddr[11] setup_rising (rise) against clk_cfg, tolerance 20 ps: PASS
+   build/flow/views/hsdsch_enc_fast.lib: 719 arcs compared, largest unlisted difference +12.1 ps at cfg_awaddr[11] setup_rising (rise) against clk_cfg, tolerance 20 ps: PASS
+
+The run took 97 minutes and ended with status 0. Every own check and failing case gave the expected
+result. The routed DEF has the same SHA-256 as release 1.2's (``bc71f6f9...``), and the
+``runs/signoff.csv`` that the run wrote is identical to release 1.2's. Release 1.2 stays the
+release.

@@ -255,3 +255,14 @@ because its full run was stopped.
      - 90,657
      - 1.666
      - Timing models against the block's port timing
+   * - a5438ad, sign-off after the model trace
+     - full sign-off, SIGNOFF PASS, layout identical to release 1.2
+     - +1.691
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 4
+     - 90,657
+     - 1.666
+     - Timing models against the block's port timing
