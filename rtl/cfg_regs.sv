@@ -109,9 +109,9 @@ module cfg_regs #(
   logic              read_mapped;
 
   // CORE RESET SEEN ON THE REGISTER CLOCK
-  // The first cell follows the core reset at once and releases it on the register clock, so
-  // the ready signals drop as soon as the core reset is asserted. The second cell synchronizes
-  // its assertion for the response logic.
+  // The first cell follows the core reset at once and releases it on the register clock. The
+  // second cell synchronizes its assertion, because only registers may drive the ready signals:
+  // a ready that fell in mid-cycle could be taken by the master and missed here.
   sync_cell u_core_reset_catch (
     .clk   (cfg_clk),
     .rst_n (rst_n),
@@ -128,8 +128,8 @@ module cfg_regs #(
 
   // WRITE CHANNEL
   // Address and data are taken together, and the registers change at the handshake.
-  assign cfg_awready = write_ready & core_reset_done;
-  assign cfg_wready = write_ready & core_reset_done;
+  assign cfg_awready = write_ready;
+  assign cfg_wready = write_ready;
   assign write_accept = cfg_awvalid & cfg_wvalid & cfg_awready;
   assign write_word = cfg_awaddr[11:2];
 
@@ -179,7 +179,7 @@ module cfg_regs #(
 
   // READ CHANNEL
   // The read data are taken one cycle after the handshake, after a write of the same cycle.
-  assign cfg_arready = read_ready & core_reset_done;
+  assign cfg_arready = read_ready;
   assign read_accept = cfg_arvalid & cfg_arready;
 
   always_comb begin

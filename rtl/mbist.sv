@@ -159,14 +159,12 @@ module mbist #(
 
       case (state)
         IDLE: begin
+          // An empty mask is granted like any other run, because its end clears the written
+          // flags that packets accepted before the request are still checked against.
           if (accept) begin
             remaining <= accept_mask[MACROS-1:0];
-            if (accept_mask[MACROS-1:0] == '0) begin
-              state <= FINISH;
-            end else begin
-              state <= PENDING;
-              mbist_hold <= 1'b1;
-            end
+            state <= PENDING;
+            mbist_hold <= 1'b1;
           end
         end
 
@@ -294,7 +292,7 @@ module mbist #(
       fail_flags <= '0;
     end else begin
       if (accept) begin
-        mbist_pending <= accept_mask[MACROS-1:0] != '0;
+        mbist_pending <= 1'b1;
         mbist_done <= 1'b0;
         mbist_fail <= 1'b0;
         fail_flags <= '0;

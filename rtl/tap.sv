@@ -175,22 +175,17 @@ module tap (
     end
   end
 
-  // The core samples these while the handshake request is high, so a TAP reset changes them
-  // only at a clock edge.
+  // The core samples these for two cycles after trst_n has cleared the handshake request, so a
+  // TAP reset leaves them alone. They mean nothing without the request, which the reset drops.
   always_ff @(posedge tap_clk) begin
-    if (!tap_rst_n) begin
+    if (state == UPDATE_DR && instruction == IR_MBIST_CTRL && data_shift[16] && !request_pending) begin
+      mbist_tap_mask <= data_shift[15:0];
+    end
+    if (!handshake_request && !handshake_ack_tck) begin
+      request_carried <= request_pending;
+    end
+    if (handshake_request && handshake_ack_tck && (request_carried || status_hold[19])) begin
       request_carried <= 1'b0;
-      mbist_tap_mask <= '0;
-    end else begin
-      if (state == UPDATE_DR && instruction == IR_MBIST_CTRL && data_shift[16] && !request_pending) begin
-        mbist_tap_mask <= data_shift[15:0];
-      end
-      if (!handshake_request && !handshake_ack_tck) begin
-        request_carried <= request_pending;
-      end
-      if (handshake_request && handshake_ack_tck && (request_carried || status_hold[19])) begin
-        request_carried <= 1'b0;
-      end
     end
   end
 
