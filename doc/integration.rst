@@ -233,8 +233,9 @@ tck
 ---
 
 ``tck`` has no phase relation to the other clocks. The TAP hands requests to the core and status
-back through two-stage synchronizers with a four-phase handshake, and the data behind the handshake
-is held until it is acknowledged. These paths are bounded by one ``clk_core`` period and have no
+back through two-stage synchronizers with a four-phase handshake. The data behind the handshake
+are held until it is acknowledged. ``trst_n`` drops the handshake at once but leaves the request's
+mask, so a request that it cuts either runs with that mask or is dropped. These paths are bounded by one ``clk_core`` period and have no
 hold check. ``tck`` must keep running while the TAP is used, because a request needs about ten
 ``tck`` cycles after Update-DR to cross.
 
@@ -504,8 +505,8 @@ releases them together.
    * - ``rst_core_n``
      - jobs, lanes, written flags, counters and MBIST cleared, ``s_axis_tready`` and ``sym_valid``
        low
-     - AXI4-Lite ready low until the release is seen on ``clk_cfg``, a transfer accepted before the
-       reset answered with SLVERR, a TAP MBIST request ignored
+     - AXI4-Lite ready low from the fourth ``clk_cfg`` edge after the reset is asserted until the
+       release is seen, a transfer taken before answered with SLVERR, a TAP MBIST request ignored
    * - ``rst_cfg_n``
      - interrupt status and enables cleared, ``cfg_irq`` low, AXI4-Lite ready and valid low
      - traffic goes on, and the counters keep counting

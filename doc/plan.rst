@@ -537,8 +537,13 @@ never changes a timed crossing signal in mid-cycle. A control pulse from the cfg
 cycles. A core event is counted in the core domain and stretched to two core cycles for the
 interrupt status, so a clk_cfg edge always sees it.
 
+The core reset reaches the clk_cfg domain through two synchronizers in a row. The first follows
+the assertion at once, and only the second (``core_ready``) feeds the register port, so the ready
+signals and the register enables change only at a clk_cfg edge.
+
 The tck crossings (TAP to MBIST and back) use synchronizers with a handshake, and the MBIST mask is
-stable before its start pulse.
+stable before its start pulse. A TAP reset clears the handshake but not the request's mask, which
+the core can still sample for two cycles.
 
 Window between clk_cfg and clk_core
 -----------------------------------

@@ -104,7 +104,7 @@ reason = "the register map ignores the two low address bits, and no register hol
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n", "trst_n"]
 modes = ["func", "mbist"]
-reason = "each reset is released through its own two-stage synchronizer"
+reason = "each reset is released through its own two-stage synchronizer; the core reset's first copy on clk_cfg (u_cfg_regs.u_core_reset_catch) is asserted at once but feeds only a second synchronizer, whose output alone gates the register port"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -114,7 +114,7 @@ reason = "four-phase handshake between the TAP on tck and the core on clk_core"
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.request_carried", "u_tap.mbist_tap_mask"]
-reason = "held by the TAP from before the request is raised until it is acknowledged; the core samples them only while the synchronized request is high"
+reason = "request_carried is loaded only while the handshake is idle and the mask only at an Update-DR with no request pending, so both are held from before the request is raised until it is acknowledged; the core samples them only while the synchronized request is high, which outlasts a TAP reset by two cycles, and the reset leaves them, so the mask stays and request_carried can only fall"
 
 [[crossing]]
 scheme = "qualified"
