@@ -314,10 +314,12 @@ ignored with SLVERR. Writes honour ``cfg_wstrb`` byte by byte, and writes to rea
 are ignored with OKAY.
 
 A write takes its address and data together: ``cfg_awready`` and ``cfg_wready`` rise in the cycle
-after both valid signals are high, the register changes at that handshake, and ``cfg_bvalid``
-follows three cycles later. A read answers four cycles after its address handshake. A response is
-SLVERR when the core reset is seen between handshake and response, although a write to a register
-of the cfg domain has then already taken effect.
+after both valid signals are high, and the register changes at that handshake. A read returns the
+value that the register holds at the first ``clk_cfg`` edge after its handshake edge.
+``cfg_bvalid`` and ``cfg_rvalid`` rise at the third ``clk_cfg`` edge after the handshake edge. A
+response is SLVERR when ``rst_core_n`` falls before the first ``clk_cfg`` edge after the handshake
+edge, and OKAY when it falls later. A write to a register of the cfg domain has
+taken effect in either case.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +349,8 @@ of the cfg domain has then already taken effect.
      - ``IRQ_STATUS``
      - W1C
      - Interrupt sources: bit 0 framing error, bit 1 field error, bit 2 length error, bit 3 retransmission
-       error, bit 4 MBIST done, bit 5 job done. Set by the event, cleared by writing 1.
+       error, bit 4 MBIST done, bit 5 job done. Set by the event as given below, cleared by
+       writing 1.
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -375,11 +378,14 @@ of the cfg domain has then already taken effect.
    * - 0x030
      - ``MBIST_CTRL``
      - RW
-     - Bit 0 start (write 1 to request a run, reads 0). Bits 31:16 macro mask.
+     - Bit 0 start (write 1 to request a run, reads 0). Bits 31:16 macro mask. The mask is cleared
+       by a register reset and kept through a core reset. A write that sets start runs with the
+       mask that it writes.
    * - 0x034
      - ``MBIST_STATUS``
      - RO
-     - Bit 0 done, bit 1 fail, bit 2 busy (pending or running), bits 31:16 failing macros
+     - Bit 0 done, bit 1 fail, bit 2 busy (pending or running), bits 31:16 failing macros. Done, fail
+       and the failing macros are cleared when the core takes a new request, and by a core reset.
 
 Macro numbers in the MBIST masks: HARQ buffer macros 0 to 7 are bits 0 to 7, interleaver buffers 0
 and 1 bits 8 and 9, lane buffers 0 to LANES - 1 bits 10 upward. Mask bits of absent macros are
@@ -387,6 +393,13 @@ ignored and read 0.
 
 Each error counter and ``JOB_COUNT`` counts in the core domain and is cleared by a core reset. The
 interrupt status and enables are cleared by a register reset.
+
+``JOB_COUNT`` counts a job at the first ``clk_core`` edge after the edge of its last beat, and the
+job-done source is set at the second or third. ``MBIST_STATUS`` shows done from the ``clk_core``
+edge before the one at which the run's end lets ``s_axis_tready`` rise, and the MBIST done source
+is set at most two edges after the rise. A refused packet is counted and flagged when the ingress
+checks its descriptor (a length error at the word that shows it). That check follows the packets
+ahead of it, so it can come before the packet's ``tlast`` or, under load, long after it.
 
 MBIST
 =====
@@ -397,7 +410,7 @@ A lane buffer is tested through port A, and its last element reads through port 
 run starts when it is granted, as described under `Order of processing`_. At its end ``done`` and
 ``fail`` are set, the failing macros are flagged, the ``MBIST done`` interrupt source is set, every
 written flag of the HARQ buffers is cleared, and the ingress opens again. A run with an empty mask
-ends at once without fail, and also clears the written flags.
+ends as soon as it is granted, without fail, and also clears the written flags.
 
 A macro of N words takes 11N + 8 ``clk_core`` cycles: one March C- operation a cycle, an idle cycle
 after each read of the last element, and 8 cycles to select, enable and release the macro. That is
@@ -411,7 +424,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, reset by ``trst_n
 ``tms`` ones. ``tck`` must keep running: a request crosses to the core over a handshake that needs
 about ten ``tck`` cycles after Update-DR, and the status that Capture-DR loads can be one scan old.
 The TAP ignores ``tms`` on the first two rising edges of ``tck`` after ``trst_n`` is released,
-because the reset leaves through a two-stage synchronizer, so ``tms`` must be held high on them. An MBIST request made from the TAP while the core is in reset is dropped.
+because the reset leaves through a two-stage synchronizer, so ``tms`` must be held high on them.
+An MBIST request made from the TAP while the core is in reset is dropped. A request cut by
+``trst_n`` before the core takes it either runs with its own mask or is dropped.
 ``tdo`` is driven at all times, also outside Shift-IR and Shift-DR.
 
 .. list-table::
@@ -457,8 +472,10 @@ synchronizer on its clock.
        ``s_axis_tready`` and ``sym_valid`` are low. After release the ingress takes the first word
        as descriptor word 0, so a packet cut by the reset fails the descriptor check and is drained
        to ``tlast`` as a framing error.
-     - The AXI4-Lite ready signals stay low until the release is seen on ``clk_cfg``. A transfer
-       that was accepted before the reset is answered with SLVERR. A TAP MBIST request is ignored.
+     - The AXI4-Lite ready signals can still be high at the first three ``clk_cfg`` edges after
+       ``rst_core_n`` falls, and a transfer taken then is answered with SLVERR. From the fourth
+       edge they stay low until the release is seen on ``clk_cfg``. A TAP MBIST request is
+       ignored.
    * - ``rst_cfg_n``
      - The interrupt status and enables are cleared, ``cfg_irq`` is low, and the AXI4-Lite ready
        and valid signals are low.
@@ -468,6 +485,11 @@ synchronizer on its clock.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset with ``IDCODE`` selected.
      - An MBIST run in progress goes on, and its result stays readable in ``MBIST_STATUS``.
+
+After a release the ports follow their normal rules from these edges: ``s_axis_tready`` rises at
+the third ``clk_core`` edge after ``rst_core_n`` rises, and the AXI4-Lite ready signals follow the
+one-cycle rule from the sixth ``clk_cfg`` edge after ``rst_core_n`` rises and from the fifth after
+``rst_cfg_n`` rises.
 
 Throughput
 ==========
