@@ -214,8 +214,13 @@ foreach clock [all_clocks] {
 # The tree builder still places some of its own buffers across the lane buffers from their drivers,
 # where they branch to a region's buffer and other sinks there. Such a buffer moves to the way into
 # its region, and its loads on the driver's side move to the driver's net while the fanout limit
-# allows.
+# allows. From the way in it drives along the channel as a region's buffer does, up to 450 um, so
+# it gets at least that buffer's size: a buf_2 left there reached 152 ps of clock slew at the
+# typical corner, over the 150 ps that sign-off allows.
+set region_size [lsearch -exact $cts_buffers $region_clock_buffer]
+set region_master [[ord::get_db] findMaster $region_clock_buffer]
 set moved_crossings 0
+set resized_crossings 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![clock_buffer $inst] || [lsearch -exact $region_cells [$inst getName]] >= 0} continue
     set input [[$inst findITerm A] getNet]
@@ -238,10 +243,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     lassign [mouth $from [list $to]] x y
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    if {[lsearch -exact $cts_buffers [[$inst getMaster] getName]] < $region_size} {
+        $inst swapMaster $region_master
+        incr resized_crossings
+    }
     incr moved_crossings
 }
 detailed_placement
-puts "clock regions: $moved_crossings tree buffers moved to the ways across the lane buffers"
+puts "clock regions: $moved_crossings tree buffers moved to the ways across the lane buffers, $resized_crossings of them resized to $region_clock_buffer"
 
 # TRUNKS OFF THE PIN EDGES
 # Next to a HARQ or interleaver macro's pin edge, the macro's own nets fill Metal3 and Metal5, and
