@@ -3,8 +3,6 @@ source [file join [file dirname [info script]] settings route.tcl]
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC)
-read_shift_mode
 source $platform/setRC.tcl
 set_routing_layers -signal $route_layers -clock $clock_layers
 
@@ -14,6 +12,15 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# CONSTRAINTS
+# The port budgets' reference register is the one nearest the mean clock arrival when the
+# constraints are read, so they are read once the tree has its global routes. Read before, without
+# wires, they chose a register 28 ps later than sign-off's at the fast corner, and the routed rounds
+# took the shift mode's port hold 15 ps better than sign-off.
+read_sdc -mode func $::env(SDC)
+read_shift_mode
 estimate_parasitics -global_routing
 report_corners global_route
 
