@@ -235,9 +235,9 @@ tck
 ``tck`` has no phase relation to the other clocks. The TAP hands requests to the core and status
 back through two-stage synchronizers with a four-phase handshake. The data behind the handshake
 are held until it is acknowledged. ``trst_n`` drops the handshake at once but leaves the request's
-mask, so a request that it cuts either runs with that mask or is dropped. These paths are bounded by one ``clk_core`` period and have no
-hold check. ``tck`` must keep running while the TAP is used, because a request needs about ten
-``tck`` cycles after Update-DR to cross.
+mask, so a request that it cuts either runs with that mask or is dropped. These paths are bounded
+by one ``clk_core`` period and have no hold check. ``tck`` must keep running while the TAP is used,
+because a request needs about ten ``tck`` cycles after Update-DR to cross.
 
 Ports
 =====
