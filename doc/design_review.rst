@@ -135,7 +135,7 @@ af825d1 or later.
      - With ``rst_core_n`` low and ``rst_cfg_n`` high, a write of the MBIST start bit is accepted and
        answered, but the MBIST controller in reset misses the pulse
      - medium
-     - The AXI4-Lite ready signals stay low while the core is in reset, and a transfer accepted before
-       the reset is answered with SLVERR
-     - bench ``rst_core`` (write during core reset)
+     - The AXI4-Lite ready signals stay low from the fourth ``clk_cfg`` edge of a core reset until its
+       release, and a transfer taken before is answered with SLVERR
+     - bench ``rst_core`` (write during core reset, handshakes as the reset falls)
      - closed: ``rst_core`` passes
