@@ -8,9 +8,9 @@ spreader. The block takes transport blocks from the MAC-hs buffer across the die
 sends symbols to the spreader from the notch's south edge, and is fed from the chip's TopMetal2
 grid through six taps per rail.
 
-Unless a table names another source, the figures below are from the layout of release 1.2 (commit
-614ec37) and its release run (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, run
-record "Release 1.2"), which passed in every mode and corner. The tables marked with a ``make``
+Unless a table names another source, the figures below are from the layout of release 1.3 (commit
+a7c3523) and its release run (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, run
+record "Release 1.3"), which passed in every mode and corner. The tables marked with a ``make``
 target were measured on that layout's routed database, with the run's extracted parasitics, and are
 taken again the same way on each new layout.
 
@@ -61,19 +61,19 @@ derates cancel, in ns from the clock's edge at its pin.
      - fast_1p32V_m40C
    * - ``clk_core``
      - 15,530
-     - 3.114
-     - 2.021
-     - 1.387
+     - 3.170
+     - 2.056
+     - 1.410
    * - ``clk_cfg``
      - 96
-     - 3.185
-     - 1.985
-     - 1.352
+     - 3.201
+     - 1.994
+     - 1.356
    * - ``tck``
      - 85
-     - 3.089
-     - 1.921
-     - 1.287
+     - 3.008
+     - 1.876
+     - 1.265
 
 .. list-table:: Arrival at the port registers, minimum / mean / maximum (``make clock-insertion``)
    :header-rows: 1
@@ -88,27 +88,27 @@ derates cancel, in ns from the clock's edge at its pin.
    * - ``clk_core``
      - ingress
      - 73
-     - 3.097 / 3.113 / 3.131
-     - 2.014 / 2.024 / 2.030
-     - 1.385 / 1.391 / 1.395
+     - 3.162 / 3.178 / 3.213
+     - 2.048 / 2.056 / 2.065
+     - 1.400 / 1.409 / 1.415
    * - ``clk_core``
      - egress
      - 86
-     - 3.037 / 3.088 / 3.096
-     - 1.981 / 2.014 / 2.021
-     - 1.374 / 1.396 / 1.402
+     - 3.096 / 3.116 / 3.161
+     - 2.003 / 2.016 / 2.057
+     - 1.377 / 1.386 / 1.420
    * - ``clk_cfg``
      - AXI4-Lite
-     - 87
-     - 3.182 / 3.184 / 3.188
-     - 1.983 / 1.985 / 1.987
-     - 1.349 / 1.351 / 1.353
+     - 86
+     - 3.196 / 3.202 / 3.206
+     - 1.991 / 1.994 / 1.997
+     - 1.353 / 1.356 / 1.358
    * - ``tck``
      - TAP
      - 10
-     - 3.050 / 3.088 / 3.096
-     - 1.921 / 1.923 / 1.928
-     - 1.281 / 1.287 / 1.290
+     - 3.006 / 3.009 / 3.023
+     - 1.873 / 1.878 / 1.912
+     - 1.262 / 1.264 / 1.270
 
 Both tables come from ``make clock-insertion INSERTION_ODB=... SPEF_DIR=...`` (script
 ``scripts/clock_insertion.tcl``), one corner per session, which reads the routed database, the
@@ -126,9 +126,9 @@ block, ``clk_cfg`` would reach its registers about 2 ns before ``clk_core`` reac
 its tree is small. The clock-tree stage therefore puts a chain of sg13g2_buf_4 between the
 ``clk_cfg`` port and its test clock mux until the mean latencies agree within half a buffer
 (0.06 ns) at the slow corner. On this layout the chain has 19 buffers (flow log of the clock-tree
-stage: mean latency 3.269 ns against 3.281 ns of ``clk_core``, on placement parasitics). On the
-routed layout the ``clk_cfg`` mean comes 0.071 ns after the ``clk_core`` mean at the slow corner,
-and 0.036 ns (typical) and 0.035 ns (fast) before it.
+stage: mean latency 3.276 ns against 3.296 ns of ``clk_core``, on placement parasitics). On the
+routed layout the ``clk_cfg`` mean comes 0.031 ns after the ``clk_core`` mean at the slow corner,
+and 0.062 ns (typical) and 0.054 ns (fast) before it.
 
 **Requirement on the chip.** The rising edge of ``clk_cfg`` must reach its pin no earlier than
 0.5 ns before and no later than 0.5 ns after the matching ``clk_core`` edge reaches its own pin, at
@@ -153,74 +153,74 @@ uncertainty and derates:
      - fast_1p32V_m40C
    * - Register writes into the core, ``clk_cfg`` to ``clk_core``
      - setup
-     - +3.785
-     - +6.404
-     - +7.800
+     - +3.143
+     - +6.075
+     - +7.640
    * - Register writes into the core, ``clk_cfg`` to ``clk_core``
      - hold
-     - +1.549
-     - +0.611
-     - +0.166
+     - +1.473
+     - +0.617
+     - +0.208
    * - Status into the register file, ``clk_core`` to ``clk_cfg``
      - setup
-     - +6.027
-     - +7.590
-     - +8.502
+     - +5.997
+     - +7.584
+     - +8.488
    * - Status into the register file, ``clk_core`` to ``clk_cfg``
      - hold
-     - +0.808
-     - +0.370
-     - +0.068
+     - +0.801
+     - +0.351
+     - +0.049
    * - Reset catches, ``clk_core`` to ``clk_cfg``
      - recovery
-     - +4.754
-     - +6.685
-     - +7.796
+     - +6.718
+     - +7.951
+     - +8.704
    * - Reset catches, ``clk_core`` to ``clk_cfg``
      - removal
-     - +3.703
-     - +2.188
-     - +1.310
+     - +1.925
+     - +1.043
+     - +0.486
    * - Scan links, ``clk_cfg`` to ``clk_core``
      - setup
-     - +6.403
-     - +8.132
-     - +9.046
+     - +7.395
+     - +8.739
+     - +9.409
    * - Scan links, ``clk_cfg`` to ``clk_core``
      - hold
-     - +2.217
-     - +0.971
-     - +0.378
+     - +1.540
+     - +0.577
+     - +0.114
    * - Scan links, ``clk_core`` to ``clk_cfg``
      - setup
-     - +6.785
-     - +8.093
-     - +8.882
+     - +7.356
+     - +8.414
+     - +9.051
    * - Scan links, ``clk_core`` to ``clk_cfg``
      - hold
-     - +1.658
-     - +0.772
-     - +0.249
+     - +1.187
+     - +0.522
+     - +0.122
    * - Inside ``clk_core``, for comparison
      - setup
-     - +1.689
-     - +3.860
-     - +4.461
+     - +1.647
+     - +3.935
+     - +4.492
    * - Inside ``clk_core``, for comparison
      - hold
-     - +0.266
-     - +0.158
-     - +0.081
+     - +0.185
+     - +0.093
+     - +0.050
    * - Inside ``clk_cfg``, for comparison
      - setup
-     - +7.603
-     - +9.338
-     - +10.335
+     - +7.694
+     - +9.379
+     - +10.348
    * - Inside ``clk_cfg``, for comparison
      - hold
-     - +0.327
-     - +0.178
-     - +0.087
+     - +0.301
+     - +0.166
+     - +0.080
 
 The table comes from ``make clock-insertion`` (script ``scripts/clock_insertion.tcl``), which fails
 if any class is below zero. Reset catches are the removal checks from the core reset synchronizer
@@ -328,69 +328,69 @@ puts ideal sources at these twelve points.
    * - VDD
      - (828.44, 30.00)
      - south, W/6
-     - 4.32
-     - 5.39
+     - 4.55
+     - 5.68
    * - VDD
      - (2,495.32, 30.00)
      - south, W/2
-     - 13.87
-     - 17.34
+     - 13.94
+     - 17.42
    * - VDD
      - (4,162.20, 30.00)
      - south, 5W/6
-     - 16.29
-     - 20.36
+     - 16.01
+     - 20.01
    * - VDD
      - (1,245.16, 555.66)
      - west leg, H/6
-     - 15.45
-     - 19.31
+     - 15.48
+     - 19.34
    * - VDD
      - (1,245.16, 1,666.98)
      - west leg, H/2
-     - 20.40
-     - 25.50
+     - 20.85
+     - 26.07
    * - VDD
      - (1,245.16, 2,778.30)
      - west leg, 5H/6
-     - 17.24
-     - 21.55
+     - 17.47
+     - 21.84
    * - VSS
      - (838.44, 30.00)
      - south, W/6
-     - 4.52
-     - 5.65
+     - 4.77
+     - 5.96
    * - VSS
      - (2,505.32, 30.00)
      - south, W/2
-     - 15.43
-     - 19.29
+     - 15.49
+     - 19.36
    * - VSS
      - (4,172.20, 30.00)
      - south, 5W/6
-     - 16.03
-     - 20.03
+     - 15.74
+     - 19.67
    * - VSS
      - (1,255.16, 555.66)
      - west leg, H/6
-     - 14.19
-     - 17.74
+     - 14.27
+     - 17.84
    * - VSS
      - (1,255.16, 1,666.98)
      - west leg, H/2
-     - 21.29
-     - 26.61
+     - 21.73
+     - 27.16
    * - VSS
      - (1,255.16, 2,778.30)
      - west leg, 5H/6
-     - 16.10
-     - 20.12
+     - 16.30
+     - 20.38
 
 ``make tap-currents`` (``scripts/tap_currents.py``) sums the branch currents that leave each tap's
 pad in the run's static IR analysis (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``) at the
-virus power of 105.1 mW (typical corner, the virus window of the bench run ``virus``). The pad is a
+virus power of 106.0 mW (typical corner, the virus window of the bench run ``virus``). The pad is a
 square of the strap's width (16 um) on the strap under the tap, where the analysis places its
-source. The six taps of each rail carry 87.6 mA, against the 87.5 mA of the analysis's load, and
+source. The six taps of each rail carry 88.3 mA, against the 88.3 mA of the analysis's load, and
 the script fails when a rail's sum misses the load by more than 2%. The column at 1.25 times the
 power scales the currents, because static drop and currents are linear in the load.
 
@@ -406,18 +406,19 @@ block and the chip together. On this layout the block's drop at that power is:
      - Left for the chip
      - Worst point
    * - VDD
-     - 0.685% (8.22 mV)
-     - 1.315% (15.78 mV)
-     - middle of the lower leg (3,056, 1,035)
+     - 0.680% (8.16 mV)
+     - 1.320% (15.84 mV)
+     - west edge (49, 1,830)
    * - VSS
-     - 0.724% (8.69 mV)
-     - 1.276% (15.31 mV)
-     - middle of the lower leg (3,064, 1,032)
+     - 0.737% (8.84 mV)
+     - 1.263% (15.16 mV)
+     - supply pin of HARQ 4, southwest (323, 404)
 
 The drop in the chip's TopMetal2 grid up to the taps adds to the block's, so the chip's share is
 what the block leaves of the 2%. Before the grid fix the block took 1.352% and 1.303% (run record
 "IR-drop fix round"), in release 1.0 0.759% and 0.782%, at the clock entry on the west edge, where a
-TopMetal1 pair now stands, and in release 1.1 0.678% and 0.726%.
+TopMetal1 pair now stands, in release 1.1 0.678% and 0.726%, and in release 1.2 0.685% and
+0.724%.
 
 Layers and the notch
 ====================
@@ -557,16 +558,19 @@ passes only if the comparison then fails on that arc.
 
 The models' setup arcs at the inputs can be larger than the block's own timing. The model writer
 times each input's setup with every other input at the largest transition of its tables, 2.507 ns.
-Where two inputs meet in one gate, the timer keeps the worse of the two slews. In release 1.2 this
-adds 15.5 ps (slow), 13.7 ps (typical) and 12.1 ps (fast) to the setup of ``cfg_awaddr[11]``
-against ``clk_cfg``. The extra comes from the address-decoding gate that ``cfg_awaddr[11]`` shares
-with ``cfg_awaddr[10]``, on the paths that the clock window's hold cells lengthened. With every
-other input held at 2.507 ns, the block's own setup equals the model's to 0.01 ps at every corner
-(``make model-trace``, run record "Timing models against the block's port timing").
+Where two inputs meet in one gate, the timer keeps the worse of the two slews. In release 1.3 this
+adds up to 9.4 ps (slow), 10.0 ps (typical) and 7.4 ps (fast) to the setup of ``cfg_awaddr[11]``
+against ``clk_cfg``, whose worst path ends at ``u_cfg_regs.irq_status[2]`` through the
+address-decoding gate that it shares with ``cfg_awaddr[10]``. With every other input held at
+2.507 ns, the block's own setup of that input equals the model's at the slow corner (``make
+model-trace`` on the release layout; run record "Timing models against the block's port timing"
+traces the same gate on release 1.2's).
 
-The hold arcs agree with the block's own timing to within 0.01 ps. The clock-to-output arcs are up
-to 7.2 ps later (late arcs) and 4.2 ps earlier (early arcs) at the slow corner. Every difference
-thus lies on the chip's safe side. The cause of the clock-to-output spread was not traced.
+The hold arcs agree with the block's own timing to within 0.01 ps. The late clock-to-output arcs
+are up to 7.3 ps later than the block at the slow corner and the early ones up to 4.0 ps earlier,
+both on the chip's safe side. The largest differences on the other side are 0.72 ps (a late arc at
+the fast corner, ``sym_data[19]``) and 0.21 ps (an early arc at the typical corner). The cause of
+the clock-to-output spread was not traced.
 
 The constraints source a file of the sign-off install that finds, for each clock, the register
 nearest the mean clock arrival, which the port budgets count from. The hand-off SDC is written from
@@ -596,20 +600,20 @@ Not checked
 
 - Density and metal fill, which are the chip's (see above).
 - The release run checked the kit's 590 main rules, since the sign-off command leaves the extra
-  rules off for designs of more than 10,000 cells. The 272 extra rules passed with no marker in a
-  run of their own on this layout, as on release 1.0's (run record "DRC with the kit's extra
-  rules"). The SRAM macros are black boxes in DRC and LVS.
+  rules off for designs of more than 10,000 cells. The 272 extra rules passed with no marker in
+  runs of their own on the layouts of releases 1.0 and 1.2 (run record "DRC with the kit's extra
+  rules"), and were not run to the end on this layout. The SRAM macros are black boxes in DRC and LVS.
 - The SRAMs have a fast view at -55 C only, which stands in for -40 C in the fast corner.
 - The slow and fast parasitics are the nominal extraction with its capacitance scaled by 1.12 and
   0.88, because the kit's extraction rules are nominal only.
 - The power comes from a simulation without cell delays, so glitch power is left out. The IR
   analysis is static, with ideal sources at the taps.
-- Hold at the fast corner has 67 ps of slack, in the shift mode from ``s_axis_tdata[11]`` into the
-  ingress buffer. In the func mode the least is 68 ps, on a status path into ``cfg_rdata`` with the
-  clock window applied.
+- Hold at the fast corner has 49.6 ps of slack in the func mode, on a status path from
+  ``u_cfg_regs.err_length[1]`` into ``cfg_rdata`` with the clock window applied, and 49.7 ps in
+  the shift mode, into an interleaver buffer's mask input.
 - The router's own check skips some of the LEF's LEF58_ENCLOSURE rules.
 - The crossings are checked for their structure. Pulse widths and the stability of the data behind
   a handshake are left to the testbench.
-- Equivalence of the RTL and the routed netlist is proved with scan held off, except for 28 of
+- Equivalence of the RTL and the routed netlist is proved with scan held off, except for 30 of
   51,307 compare points (bits of the lanes' interleaver addresses among them), which rest on 20,000
   random cycles.
