@@ -266,3 +266,47 @@ because its full run was stopped.
      - 90,657
      - 1.666
      - Timing models against the block's port timing
+   * - 8621edf, first layout of the repaired RTL
+     - full sign-off in the working tree, FAIL (clocks, and bench for the tests not yet written)
+     - +1.877
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 4
+     - not recorded
+     - 1.642
+     - Release 1.3
+   * - d97523e, trial 1, moved tree buffers resized
+     - sign-off slack and clocks only, PASS
+     - +1.508
+     - 0
+     - +0.038
+     - 0
+     -
+     - 4
+     - not recorded
+     - not recorded
+     - Release 1.3
+   * - ec3b622, trial 2, constraints read after the first global route
+     - sign-off slack and clocks only, PASS; the release layout
+     - +1.648
+     - 0
+     - +0.050
+     - 0
+     -
+     - 4
+     - 87,435
+     - 1.641
+     - Release 1.3
+   * - a7c3523, release 1.3
+     - release, SIGNOFF PASS
+     - +1.648
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 4
+     - 87,435
+     - 1.641
+     - Release 1.3
