@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import json
 import os
 import random
 import sys
@@ -8,6 +9,7 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import hsdsch_model as model  # noqa: E402
 import gen_vectors  # noqa: E402
+import tail_words  # noqa: E402
 
 
 def least_primitive_root(prime):
@@ -311,6 +313,28 @@ class Block(unittest.TestCase):
         scenario.retx({"buffer": 4, "xrv": 3, "qam16": 1, "codes": 7, "cell": 1})
         jobs = scenario.block.jobs
         self.assertEqual(jobs[0]["beats"], jobs[1]["beats"])
+
+
+class TailWords(unittest.TestCase):
+    def test_word_ends_without_puncturing(self):
+        # N_sys = 65, so buffer bits 63, 127 and 191 are systematic 63, parity 1 62 and parity 2 61,
+        # triples K + 2, K + 1 and K of the one block.
+        lengths, ends = tail_words.word_ends(37, 16384)
+        self.assertEqual(lengths, [65, 65, 65])
+        self.assertEqual(ends, [(0, 63, 0), (0, 62, 1), (0, 61, 2)])
+        self.assertEqual(tail_words.tail_holds(37, 16384)[2], [(0, 2)])
+
+    def test_scenario(self):
+        path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "tail_words.json")
+        with open(path) as handle:
+            items = json.load(handle)["items"]
+        tbs = [item["tb"] for item in items if "tb" in item]
+        self.assertTrue(tbs)
+        self.assertEqual(len({tb["buffer"] for tb in tbs}), len(tbs))
+        for tb in tbs:
+            sizes = model.tb_sizes(tb["tb_bits"])
+            self.assertTrue(tail_words.tail_holds(tb["tb_bits"], tb["n_ir"])[2], tb)
+            self.assertGreaterEqual(model.n_data(tb["codes"], tb["qam16"]), min(tb["n_ir"], sizes["N_TTI"]), tb)
 
 
 if __name__ == "__main__":
