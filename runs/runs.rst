@@ -310,3 +310,14 @@ because its full run was stopped.
      - 87,435
      - 1.641
      - Release 1.3
+   * - 229a0da, tests for two faults
+     - full sign-off, SIGNOFF PASS; release 1.3's layout
+     - +1.648
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 4
+     - 87,435
+     - 1.641
+     - Two faults outside the mutant sample
