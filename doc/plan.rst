@@ -872,6 +872,13 @@ model. Its conventions are:
   depend on timing, and the model does not predict them.
 - An MBIST request that arrives in mid-packet takes effect after that packet's ``tlast``.
 
+Random traffic seldom makes the first stage hold a lane while it sends a block's tail bits, so the
+scenario ``tail_words`` does it on purpose, at each tail position. In one block of each of its TBs
+two streams complete a HARQ word at one triple or at two triples in a row near the end of the block
+(``model/tail_words.py`` finds them). The ``errors`` run ends by clearing each error counter with a
+write that strobes byte 0 or byte 1, after one that strobes bytes 2 and 3 only and must change
+nothing.
+
 Test
 ====
 
